@@ -1,0 +1,188 @@
+.. ------------------------------------------------------------------
+.. interface.rst
+.. Ports, registers and ordering rules of Wickham-RTU
+.. ------------------------------------------------------------------
+
+=========================
+Wickham-RTU interface
+=========================
+
+1 Top ports
+===========
+
+The ports of ``wickham_rtu`` are listed by interface below. Core ``c``
+runs from 0 to 7. Every input is sampled and every output is driven at
+the rising edge of the clock named.
+
+================  ==========================================  ===============  ============================================
+Interface         Ports                                       Clock            Edge
+================  ==========================================  ===============  ============================================
+records           ``rec<c>_valid[3:0]``, ``rec<c>_data``      ``clk_trace``    north for cores 0 to 3, south for 4 to 7,
+                  ``[1031:0]``                                                 beside the core's slice, in lane order
+halts             ``halt_req[7:0]``                           ``clk_trace``    bit ``c`` just east of core ``c``'s records
+configuration     ``cfg_in_valid``, ``cfg_in_data[31:0]``,    ``clk_trace``    west
+                  ``cfg_in_ready``, ``cfg_out_valid``,
+                  ``cfg_out_data[31:0]``, ``cfg_out_ready``
+trace output      ``trace_valid``, ``trace_data[255:0]``,     ``clk_fabric``   west
+                  ``trace_ready``
+clocks, resets    ``clk_trace``, ``rst_trace_n``,                              ``clk_trace`` at the south-west corner,
+                  ``clk_fabric``, ``rst_fabric_n``                             the rest west
+scan              ``scan_en``, ``scan_in[33:0]``,             both             west
+                  ``scan_out[33:0]``
+================  ==========================================  ===============  ============================================
+
+1.1 Records
+-----------
+
+Lane ``l`` of core ``c`` is at ``rec<c>_data[258l+257:258l]`` and is
+valid when ``rec<c>_valid[l]`` is high. There is no back-pressure. The
+record layout is given in the specification, section 3.
+
+1.2 Halts
+---------
+
+``halt_req[c]`` rises 5 cycles after the cycle in which a record that
+hits a selected breakpoint is valid at the pins, and stays high until a
+resume write to ``HALT`` (section 4.2) takes effect.
+
+1.3 Configuration
+-----------------
+
+A word moves on ``cfg_in`` when ``cfg_in_valid`` and ``cfg_in_ready``
+are both high at a clock edge, and on ``cfg_out`` when ``cfg_out_valid``
+and ``cfg_out_ready`` are both high. ``cfg_out_valid`` and
+``cfg_out_data`` hold until the word moves. The packet format is given in
+the specification, section 7.4.
+
+1.4 Trace output
+----------------
+
+A beat moves when ``trace_valid`` and ``trace_ready`` are both high at a
+rising edge of ``clk_fabric``. ``trace_valid`` and ``trace_data`` hold
+until the beat moves. Beats come in bursts, each a header beat followed
+by the number of lines that the header states.
+
+2 Slice ports
+=============
+
+The ports of ``rtu_slice`` are listed below. All are on ``clk_trace``.
+
+==================  =================================  ======  ==============================================
+Interface           Ports                              Edge    Timing
+==================  =================================  ======  ==============================================
+records, halt       ``rec_valid[3:0]``,                north   ``halt_req`` is a register output
+                    ``rec_data[1031:0]``, ``halt_req``
+drain               ``drain_data[255:0]``,             south   one beat 3 cycles after each grant
+                    ``drain_valid``, ``drain_last``,
+                    ``drain_lines[4:0]``,
+                    ``drain_grant``
+register bus        ``reg_valid``, ``reg_write``,      south   read data 2 cycles after ``reg_valid``
+                    ``reg_addr[7:0]``,
+                    ``reg_wdata[31:0]``,
+                    ``reg_rvalid``, ``reg_rdata[31:0]``
+breakpoints, halt   ``bp_hit[COMPARATORS-1:0]``,       south   ``bp_hit`` is a register output
+                    ``halt_in``
+timestamp           ``ts_value[47:0]``, ``ts_sync``    south
+clock, reset, scan  ``clk_trace``, ``rst_n``,          south   ``rst_n`` is synchronous
+                    ``scan_en``, ``scan_in[3:0]``,
+                    ``scan_out[3:0]``
+==================  =================================  ======  ==============================================
+
+3 Requests that meet
+====================
+
+The outcome where two requests can meet on one address or resource is
+given in the following table.
+
+=============================================  ===============================================================
+Case                                           Outcome
+=============================================  ===============================================================
+configuration write to a comparator while      A record compared in S1 in or after the cycle in which the new
+records are compared                           value is registered uses it, and an earlier one the old value.
+                                               Seen from the top's pins, a record valid at least 16 cycles
+                                               after the write's data word moved on ``cfg_in`` uses the new
+                                               value. Closer than that, the order is free.
+resume write and a new selected hit in         The hit wins and the halt stays set.
+one cycle
+flush request at a half end                    The writer moves to line 0 of the other half once. A flush
+                                               that arrives while the writer has just left a half pads the
+                                               residue in the new half.
+the drain and the writer on one half           The writer wins. In stream mode, undrained blocks of the half
+                                               that the writer enters are dropped, and a burst in progress
+                                               there sends pad lines. All are counted as lost in the slice's
+                                               next header and in ``LOST``. In circular mode the drain runs
+                                               only while the ring is stopped.
+read and write of one register                 Requests are carried out in the order of their command words,
+                                               so a read after a write returns the written value. A read in
+                                               the cycle that the slice updates a status register returns
+                                               the value before the update.
+configuration packet during a trace reset      ``cfg_in_ready`` is low and no word moves. A command word
+                                               whose data word has not moved when the reset starts is
+                                               dropped, and a read response not yet delivered is lost.
+configuration packet during a fabric reset     Not affected.
+two flush requests in one cycle                Served as one flush.
+stop hit and flush request in one cycle        Served as the stop.
+=============================================  ===============================================================
+
+4 Registers
+===========
+
+4.1 Slice registers
+-------------------
+
+Slice registers are word-addressed, as the next table shows. Reserved
+bits read as 0 and ignore writes. They are reached through target
+``s`` of a configuration packet.
+
+========  ================  ======  =================================================
+Address   Name              Access  Fields
+========  ================  ======  =================================================
+0x00      ``CTRL``          RW      [0] enable, [1] mode (0 stream, 1 circular),
+                                    [2] flush (write 1, reads 0), [4] reserved for
+                                    the centered-trigger mode
+0x01      ``STATUS``        RO      [8:0] next line of the writer, [9] writer active,
+                                    [10] stopped, [20:16] blocks ready
+0x02      ``STOP``          RO      [8:0] last line written before the stop, [31] valid
+0x03      ``DROPPED``       RO      records dropped by overflow, saturating
+0x04      ``LOST``          RO      lines lost in the ring, saturating
+0x05      ``CAPTURE``       RO      reserved for the centered-trigger mode, reads 0
+0x10+8k   ``CMPk_VAL_LO``   RW      comparator value [31:0]
+0x11+8k   ``CMPk_VAL_HI``   RW      comparator value [63:32]
+0x12+8k   ``CMPk_MSK_LO``   RW      comparator mask [31:0]; 1 compares the bit
+0x13+8k   ``CMPk_MSK_HI``   RW      comparator mask [63:32]
+0x14+8k   ``CMPk_CTRL``     RW      [2:0] field select, [7:4] lane enable,
+                                    [8] stop action, [9] trigger action
+========  ================  ======  =================================================
+
+Comparator ``k`` exists for ``k < COMPARATORS``, and its addresses read
+0 otherwise.
+
+4.2 Top registers
+-----------------
+
+Top registers are at target 8, as listed below.
+
+========  ================  ======  =================================================
+Address   Name              Access  Fields
+========  ================  ======  =================================================
+0x00      ``ID``            RO      [31:16] ``0x5754``, [15:8] revision 1,
+                                    [7:0] ``COMPARATORS``
+0x01      ``TS_LO``         RO      timestamp [31:0]; the read also latches [47:32]
+0x02      ``TS_HI``         RO      [15:0] timestamp [47:32] latched by the last
+                                    ``TS_LO`` read
+0x03      ``TS_SYNC``       RW      [4:0] shift; 0 turns ``ts_sync`` off
+0x04      ``HALT``          RW      [7:0] halt state; writing 1 resumes that core
+0x10+2c   ``XTRIG_LOc``     RW      sources of core ``c`` from slices 0 to 3
+0x11+2c   ``XTRIG_HIc``     RW      sources of core ``c`` from slices 4 to 7
+========  ================  ======  =================================================
+
+Bit ``8s+k`` of a core's sources selects comparator ``k`` of slice
+``s`` (bit ``8(s-4)+k`` of ``XTRIG_HIc`` for ``s`` from 4 to 7). Bits for
+``k`` at or above ``COMPARATORS`` read 0.
+
+5 Reset values
+==============
+
+After a trace reset every register above is 0 but ``ID``. After either
+reset, the first beat on ``trace_data`` is a header. Section 9 of the
+specification gives the behaviour of each reset alone.
