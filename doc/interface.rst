@@ -104,9 +104,9 @@ records are compared                           value is registered uses it, and 
                                                value. Closer than that, the order is free.
 resume write and a new selected hit in         The hit wins and the halt stays set.
 one cycle
-flush request at a half end                    The writer moves to line 0 of the other half once. A flush
-                                               that arrives while the writer has just left a half pads the
-                                               residue in the new half.
+flush request at a half end                    The flush closes the half in which its cycle began. When its
+                                               padded lines spill into the other half, the writer goes on
+                                               after them there, so the half is entered once.
 the drain and the writer on one half           The writer wins. In stream mode, undrained blocks of the half
                                                that the writer enters are dropped, and a burst in progress
                                                there sends pad lines. All are counted as lost in the slice's
@@ -122,6 +122,7 @@ configuration packet during a trace reset      ``cfg_in_ready`` is low and no wo
 configuration packet during a fabric reset     Not affected.
 two flush requests in one cycle                Served as one flush.
 stop hit and flush request in one cycle        Served as the stop.
+flush request while the writer is idle         Dropped.
 =============================================  ===============================================================
 
 4 Registers
@@ -141,7 +142,7 @@ Address   Name              Access  Fields
                                     [2] flush (write 1, reads 0), [4] reserved for
                                     the centered-trigger mode
 0x01      ``STATUS``        RO      [8:0] next line of the writer, [9] writer active,
-                                    [10] stopped, [20:16] blocks ready
+                                    [10] stopped, [21:16] blocks ready
 0x02      ``STOP``          RO      [8:0] last line written before the stop, [31] valid
 0x03      ``DROPPED``       RO      records dropped by overflow, saturating
 0x04      ``LOST``          RO      lines lost in the ring, saturating

@@ -146,14 +146,17 @@ its length is the number of bytes up to and including the highest
 nonzero byte (0 when the field equals its base). The delta bytes are the
 low bytes of the XOR.
 
-A base is invalid after a trace start (section 5.6). A field coded
-against an invalid base is written in full (length 6). A base is kept
-across an overflow, because the decoder holds the same record. Records
-that are dropped never change a base.
+Both bases are 0 after a trace start (section 5.6), and the first chunk
+of a trace carries a sync packet with them, so a decoder that joins at
+any block needs nothing from before it. A base is kept across an
+overflow, because the decoder holds the same record. Records that are
+dropped never change a base.
 
-Within a cycle, a lane's bases are the records of the lower lanes written
-in the same cycle. The first written lane of a cycle is coded against
-the bases left by earlier cycles.
+Within a cycle, a lane's PC base is the nearest lower valid lane, and
+its store address base the nearest lower valid lane that holds a store.
+Because lanes are taken in order, a taken lane's lower lanes are taken
+too. Only the first valid lane (PC) and the first valid store lane
+(store address) are coded against the bases left by earlier cycles.
 
 4.3 Lines, blocks and the ring
 ------------------------------
@@ -167,7 +170,8 @@ When the writer first places a packet in a block, a sync packet comes
 first. Its byte offset within the block (0 to 511) is kept in a side
 table of 32 entries, one for each block. An entry is marked invalid when
 the writer enters its block and valid when the block's sync packet is
-placed. A decoder can start at any block whose entry is valid.
+placed. When both happen to one block in one cycle, the entry becomes
+valid. A decoder can start at any block whose entry is valid.
 
 5 Slice
 =======
@@ -197,6 +201,14 @@ residue length ``r`` and the line pointer that S4 will have when the
 current chunk reaches it. Both follow from chunk lengths alone, so S4
 gets the placement of each chunk from S3 and has no decision of its own.
 
+The loop is kept short as follows. The base of the first valid lane
+depends on the previous cycle's decision, which is a register at the
+start of the cycle, so the prefix sums of the lane lengths are formed in
+S1 and S2 for every possible base and only selected in the loop. Whether
+the write position's block and the next block have their sync packets is
+kept in registers. The next residue is formed for every number of taken
+lanes in parallel with the fit compares and selected by them.
+
 5.2 Allocation
 --------------
 
@@ -204,10 +216,10 @@ Each cycle in which the writer is active, the allocator decides the
 chunk by the following rules, in this order.
 
 1. The room of the cycle is 48 bytes while ``r`` is at most 32, and
-   ``80 - r`` above that. In a flush cycle (5.5) the room is ``64 - r``.
+   ``80 - r`` above that. ``r`` reaches 64 only after a flush.
 2. A sync packet (13 bytes) leads the chunk when there is a valid lane or
    a pending timestamp and the block of the write position (the line
-   being filled) has no sync yet.
+   being filled) has had no sync since the writer entered it.
 3. If all valid lanes fit in the room left, all are taken. Otherwise the
    valid lanes are taken in order while they fit with 2 bytes left for an
    overflow packet, which follows them and counts the valid lanes not
@@ -219,11 +231,19 @@ chunk by the following rules, in this order.
 5. The chunk length ``n`` is the sum of its packets. A line is emitted
    when ``r + n >= 32``, and ``r`` becomes ``r + n - 32``. Otherwise
    ``r`` becomes ``r + n``.
+6. In a flush cycle (5.5), ``r`` is then rounded up to a multiple of 32
+   (0, 32 or 64). The padded lines leave one a cycle in the following
+   cycles, in which the rules above apply as usual.
 
 Because the room never lets the window exceed 80 bytes, at most one line
-is emitted a cycle and ``r`` never exceeds 48. A record of up to 35 bytes
-fits after any cycle with no chunk, and four records a cycle are written
-while their chunks average less than 32 bytes.
+is emitted a cycle, and ``r`` never exceeds 48 outside a flush. A record
+of up to 35 bytes fits after any cycle with no chunk.
+
+Four records a cycle are sustained while their chunks average at most
+``32 - 13/16 - 7/2^shift`` bytes a cycle, the second term being the sync
+packet of every block and the third the timestamp of each ``ts_sync``
+(``TS_SYNC.shift``). A timestamp that waits for room can wait for as
+long as the records fill it.
 
 5.3 Merge and ring write
 ------------------------
@@ -242,11 +262,15 @@ The mode is taken from ``CTRL.mode`` at each trace start.
 
 In stream mode, a half becomes ready for the funnel when the writer
 leaves it, after its line 255 or by a flush. Its written blocks then form
-the ready range. When the writer writes the first line of the other half
-while blocks of that half are still in the ready range, those blocks are
-dropped and their lines counted as lost. A burst in progress in that half
-sends its remaining lines as pad lines (all zero), so its header stays
-true, and those lines are counted as lost too. Writing never waits.
+the ready range. When the allocator enters the first block of the other
+half (``enter_write`` of that block) while blocks of that half are still
+ready, those blocks are dropped and their lines counted as lost. This
+happens before any side-table entry or line of that half is written. A
+block already shown on ``drain_lines`` goes out as a burst of pad lines
+(all zero) of the count shown, and a burst in progress in that half
+sends its remaining lines as pad lines, so every header stays true. All
+these lines are counted as lost, and the next header of the slice marks
+the first pad line of a burst that was cut (5.7). Writing never waits.
 
 In circular mode, the writer goes round all 512 lines and nothing is
 drained. A stop (5.5) ends writing. The ready range is then every block
@@ -260,30 +284,45 @@ is readable in ``STOP``.
 
 A flush is requested by a rising ``halt_in``, by a write of ``CTRL.flush``
 and by trace disable. It is served in the next cycle in which the writer
-is active, as a flush cycle. The chunk of that cycle is padded with zero
-bytes to the next line boundary, so one or two lines follow from it. When
-the residue and the chunk are both empty, one line of pad is written. In
-stream mode the writer then moves to line 0 of the other half, and the
-half it left becomes ready. In circular mode the writer goes on to the
-next line.
+is active, as a flush cycle, and a request while the writer is idle is
+dropped. The chunk of that cycle is placed with the usual room, and the
+residue is then padded with zero bytes to the next line boundary, so up
+to three lines follow from it, one a cycle. When the residue and the
+chunk are both empty, no line is written.
+
+In stream mode a flush closes the half in which its cycle began, which
+becomes ready. After the flush's last line the writer goes on at the next
+line when that line is in the other half, and at line 0 of the other half
+otherwise. A flush that writes no line closes the half in the same way
+when the half holds written lines, and does nothing when the writer is
+at line 0 of a half. In circular mode the writer goes on at the next
+line.
 
 A comparator with the stop action that hits on a valid lane while the
-writer is active makes that cycle a flush cycle. Writing ends after the
-last line of that flush, in either mode, and the ring is stopped. In
-stream mode the half is closed and becomes ready as for a flush.
+writer is active makes that cycle a flush cycle, and the last line of
+that flush carries ``line_stop``. The ring's write-enable logic, which
+sits with the SRAM pairs, ends writing after that line and stops the
+ring, and ``STOP`` records the line. Later lines and side-table writes
+from the allocator are then ignored until the next trace start. The
+allocator itself does not stop. In stream mode the half is closed as for
+a flush.
 
-Trace disable makes the next cycle a flush cycle, after which the writer
-is idle. In circular mode it also stops the ring.
+Trace disable makes the next active cycle a flush cycle, after which the
+writer is idle. In circular mode that flush also carries ``line_stop``,
+on its last line or, when it writes no line, on its own with the last
+line written.
 
 5.6 Trace start
 ---------------
 
 A write of ``CTRL.enable`` from 0 to 1 starts the trace. Both bases
-become invalid and a timestamp becomes pending. The writer continues at
-its next line, which is line 0 of a half after a stream-mode close. In
-stream mode nothing is dropped. In circular mode, blocks not yet drained
-are dropped and counted as lost. After a reset the writer's next line is
-line 0.
+become 0, a timestamp becomes pending, and the first chunk carries a sync
+packet. A stream trace that follows a stream trace goes on at the
+writer's next line, which is line 0 of a half because its last flush
+closed the half, and drops nothing. Any other start (circular mode, or
+after a circular trace) restarts the ring at line 0, and every block not
+yet drained is dropped and counted as lost. After a reset the writer's
+next line is line 0.
 
 5.7 Drain
 ---------
@@ -297,7 +336,9 @@ grant returns exactly one beat on ``drain_data`` with ``drain_valid`` 3
 cycles later. The first beat of a burst is the header, and then come the
 block's lines in order. ``drain_last`` marks the last beat. The next
 nonzero ``drain_lines`` appears no earlier than 2 cycles after the first
-grant of a burst.
+grant of a burst, so the funnel must not take a new value from the same
+slice until a value sampled at least 2 cycles after that grant has
+reached it.
 
 The header beat is laid out as the following table shows.
 
@@ -310,6 +351,8 @@ Bits       Field
 14         circular mode
 15         sync entry valid
 24:16      sync offset in the block
+25         the previous burst of this slice was cut by the writer
+30:26      index of the first pad line of that burst (0 to 15)
 47:32      lines lost since the previous header, saturating
 95:48      ``ts_value`` when the first grant arrived
 255:248    ``0xA5``
@@ -317,7 +360,8 @@ others     0
 =========  ===========================================================
 
 The drain reads only the half that the writer is not writing, so a read
-and a write never meet at one SRAM.
+and a write never meet at one SRAM. In circular mode the drain runs only
+while the ring is stopped.
 
 5.8 Breakpoints
 ---------------
@@ -389,12 +433,18 @@ the west end chooses slices with a nonzero ``drain_lines`` in
 round-robin order, one burst at a time. It raises each grant against a
 credit for one free FIFO entry, counting the beats in flight, so the bus
 needs no back-pressure. Beats are written to the FIFO in burst order,
-and bursts never interleave. The controller writes the slice number into
-the header beat, and adds to its lost count the lines that it discarded
-for that slice (9.4).
+and bursts never interleave: when the next burst's slice is nearer the
+controller than the last one's, its first grant waits for the difference
+of the two round trips. After the first grant of a burst, the controller
+ignores that slice's ``drain_lines`` for its round trip plus 2 cycles
+(5.7). The controller writes the slice number into the header beat, and
+adds to its lost count the lines that it discarded for that slice (9.4).
 
-The trace FIFO has 16 entries, enough for a credit loop of about 14
-cycles, with Gray pointers crossing through ``rtu_sync``. Its read side
+The trace FIFO has 16 entries with Gray pointers crossing through
+``rtu_sync``. Its credit loop, from a grant to the return of the freed
+credit, is about 13 cycles for column 0 and about 20 for column 3, so a
+far slice is drained at about 0.8 beats a ``clk_trace`` cycle (about
+0.9 beats a nanosecond) and a near one at the fabric's full rate. Its read side
 drives ``trace_valid`` and ``trace_data`` from registers on
 ``clk_fabric``, and a beat moves when both ``trace_valid`` and
 ``trace_ready`` are high.
@@ -404,7 +454,10 @@ drives ``trace_valid`` and ``trace_data`` from registers on
 
 A request on ``cfg_in`` is a command word, followed by a data word for a
 write. A word moves when ``cfg_in_valid`` and ``cfg_in_ready`` are both
-high. The command word is laid out below.
+high. Requests are carried out in the order of their command words, so
+a read after a write returns the written value. After a trace reset the
+decoder takes the next word as a command. The command word is laid out
+below.
 
 =========  ===================================================
 Bits       Field
@@ -419,60 +472,18 @@ A read returns one word on ``cfg_out``, in request order. Writes return
 nothing. A read of an unmapped address or of no target returns 0, and a
 write there is ignored. The decoder drives a register bus to the slices,
 one ``reg_valid`` for each slice, with the slice's response after
-exactly 2 cycles. The decoder accepts a read only while the response
-buffer has room for it.
+exactly 2 cycles, and answers its own registers with the same latency.
+The decoder accepts a read only while the response buffer has room for
+it. A write reaches its register at most 16 cycles after its data word
+moves on ``cfg_in``.
 
 8 Registers
 ===========
 
-8.1 Slice registers
--------------------
-
-Slice registers are word-addressed, as the next table shows. Reserved
-bits read as 0 and ignore writes.
-
-========  ==============  ======  =================================================
-Address   Name            Access  Fields
-========  ==============  ======  =================================================
-0x00      ``CTRL``        RW      [0] enable, [1] mode (0 stream, 1 circular),
-                                  [2] flush (write 1, reads 0), [4] reserved for the
-                                  centered-trigger mode
-0x01      ``STATUS``      RO      [8:0] next line of the writer, [9] writer active,
-                                  [10] stopped, [15:11] 0, [20:16] blocks ready
-0x02      ``STOP``        RO      [8:0] last line written before the stop, [31] valid
-0x03      ``DROPPED``     RO      records dropped by overflow, saturating
-0x04      ``LOST``        RO      lines lost in the ring, saturating
-0x05      ``CAPTURE``     RO      reserved for the centered-trigger mode, reads 0
-0x10+8k   ``CMPk_VAL_LO`` RW      comparator value [31:0]
-0x11+8k   ``CMPk_VAL_HI`` RW      comparator value [63:32]
-0x12+8k   ``CMPk_MSK_LO`` RW      comparator mask [31:0]; 1 compares the bit
-0x13+8k   ``CMPk_MSK_HI`` RW      comparator mask [63:32]
-0x14+8k   ``CMPk_CTRL``   RW      [2:0] field select, [7:4] lane enable,
-                                  [8] stop action, [9] trigger action
-========  ==============  ======  =================================================
-
-Comparator ``k`` exists for ``k < COMPARATORS``. A register write takes
-effect 2 cycles after ``reg_valid``. A read in the same cycle as a write
-of the same register returns the old value.
-
-8.2 Top registers
------------------
-
-Top registers are at target 8.
-
-========  ==============  ======  =================================================
-Address   Name            Access  Fields
-========  ==============  ======  =================================================
-0x00      ``ID``          RO      [31:16] ``0x5754``, [15:8] revision 1,
-                                  [7:0] ``COMPARATORS``
-0x01      ``TS_LO``       RO      timestamp [31:0]; the read also latches [47:32]
-0x02      ``TS_HI``       RO      [15:0] timestamp [47:32] latched by the last
-                                  ``TS_LO`` read
-0x03      ``TS_SYNC``     RW      [4:0] shift; 0 turns ``ts_sync`` off
-0x04      ``HALT``        RW      [7:0] halt state; writing 1 resumes that core
-0x10+2c   ``XTRIG_LOc``   RW      sources of core ``c`` from slices 0 to 3
-0x11+2c   ``XTRIG_HIc``   RW      sources of core ``c`` from slices 4 to 7
-========  ==============  ======  =================================================
+The slice and top registers are listed in the interface description,
+section 4. A slice register write takes effect 2 cycles after
+``reg_valid``, and a read returns the value held in the cycle after
+``reg_valid``.
 
 9 Resets
 ========
@@ -507,9 +518,18 @@ then waits three more cycles of its own clock before it moves again, so
 that the synchronized pointers have settled. While the write side holds,
 the controller raises no new burst. Beats of a burst already started are
 still granted, so that the slice finishes its burst, but they are
-discarded, and their lines are counted as lost for that slice. Both
+discarded up to the burst's last beat, even when that arrives after the
+hold has ended, and their lines are counted as lost for that slice. The
+next burst starts only after that last beat has arrived. Beats already in
+the FIFO when the hold begins are discarded without being counted. Both
 pointers and the credit count are 0 when the sides resume, and the next
 beat written is a header.
+
+After a trace reset alone, a burst that was partly sent on
+``trace_data`` is completed by the read side with pad lines, so the
+consumer's framing holds, and the next beat is a header. A reset pulse
+must last at least 3 cycles of its own clock, and both clocks must run
+until the handshake has completed.
 
 10 Slice internal interface
 ===========================
@@ -523,11 +543,12 @@ Signal                 Width   Meaning
 =====================  ======  ====================================================
 ``chunk_data``         384     chunk bytes, byte 0 first, unused bytes 0
 ``chunk_len``          6       chunk length ``n`` in bytes
-``chunk_offset``       6       residue length ``r`` before this chunk
+``chunk_offset``       7       residue length ``r`` before this chunk (0 to 64)
 ``line_emit``          1       a line is taken from the window this cycle
 ``line_index``         9       ring line of that line
 ``line_last``          1       stream mode: the writer leaves the half after it
-``line_stop``          1       the ring stops after it
+``line_stop``          1       the ring stops after it; without ``line_emit``,
+                               both refer to the last line written
 ``ring_start``         1       a trace start took effect; the back takes
                                ``ring_mode``
 ``ring_mode``          1       mode of the current trace
