@@ -1,0 +1,123 @@
+// ------------------------------------------------------------------
+// rtu_ring.sv
+// Trace ring SRAMs, line register and side table
+// ------------------------------------------------------------------
+
+module rtu_ring
+  import rtu_pkg::*;
+(
+  input  logic                      clk,
+  input  logic                      rst_n,
+  input  logic                      scan_en,
+
+  // line from S4
+  input  logic                      line_emit,
+  input  logic [8:0]                line_index,
+  input  logic [LINE_BYTES*8-1:0]   line_data,
+
+  // drain read, data one cycle later
+  input  logic                      read_en,
+  input  logic [8:0]                read_line,
+  output logic [LINE_BYTES*8-1:0]   read_data,
+
+  // side table
+  input  logic                      sync_write,
+  input  logic [4:0]                sync_block,
+  input  logic [8:0]                sync_offset,
+  input  logic                      enter_write,
+  input  logic [4:0]                enter_block,
+  input  logic [4:0]                table_block,
+  output logic                      table_valid,
+  output logic [8:0]                table_offset
+);
+
+  // ----------------------------------------------------------------
+  // S5 line register
+  // ----------------------------------------------------------------
+
+  logic                    write_valid;
+  logic [8:0]              write_line;
+  logic [LINE_BYTES*8-1:0] write_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_line  <= '0;
+      write_data  <= '0;
+    end else begin
+      write_valid <= line_emit;
+      write_line  <= line_index;
+      write_data  <= line_data;
+    end
+  end
+
+  // ----------------------------------------------------------------
+  // SRAM pairs, A holds lines 0 to 255 and B lines 256 to 511
+  // ----------------------------------------------------------------
+
+  logic [LINE_BYTES*8-1:0] read_data_a;
+  logic [LINE_BYTES*8-1:0] read_data_b;
+  logic                    read_half;
+
+  for (genvar k = 0; k < 4; k++) begin : g_pair
+    rtu_sram u_sram_a (
+      .clk           (clk),
+      .write_en      (write_valid & ~write_line[8]),
+      .write_address (write_line[7:0]),
+      .write_data    (write_data[64*k +: 64]),
+      .read_en       (read_en & ~read_line[8]),
+      .read_address  (read_line[7:0]),
+      .read_data     (read_data_a[64*k +: 64])
+    );
+
+    rtu_sram u_sram_b (
+      .clk           (clk),
+      .write_en      (write_valid & write_line[8]),
+      .write_address (write_line[7:0]),
+      .write_data    (write_data[64*k +: 64]),
+      .read_en       (read_en & read_line[8]),
+      .read_address  (read_line[7:0]),
+      .read_data     (read_data_b[64*k +: 64])
+    );
+  end
+
+  // read multiplexer
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_half <= 1'b0;
+    else if (read_en)
+      read_half <= read_line[8];
+  end
+
+  assign read_data = read_half ? read_data_b : read_data_a;
+
+  // ----------------------------------------------------------------
+  // side table
+  // ----------------------------------------------------------------
+
+  // Each entry is written on its own gated clock. A sync packet placed
+  // in the cycle in which its block is entered leaves the entry valid.
+  logic [BLOCKS-1:0] entry_valid;
+  logic [8:0]        entry_offset [BLOCKS];
+
+  for (genvar b = 0; b < BLOCKS; b++) begin : g_entry
+    logic sync_hit;
+    logic enter_hit;
+
+    assign sync_hit  = sync_write && sync_block == 5'(b);
+    assign enter_hit = enter_write && enter_block == 5'(b);
+
+    rtu_gated_word #(.WIDTH(10)) u_entry (
+      .clk        (clk),
+      .rst_n      (rst_n),
+      .scan_en    (scan_en),
+      .write      (sync_hit | enter_hit),
+      .write_data ({sync_hit, sync_offset}),
+      .value      ({entry_valid[b], entry_offset[b]})
+    );
+  end
+
+  assign table_valid  = entry_valid[table_block];
+  assign table_offset = entry_offset[table_block];
+
+endmodule
