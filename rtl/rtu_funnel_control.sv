@@ -1,0 +1,261 @@
+// ------------------------------------------------------------------
+// rtu_funnel_control.sv
+// Trace funnel controller: bursts, credits and header edit
+// ------------------------------------------------------------------
+
+module rtu_funnel_control
+  import rtu_pkg::*;
+(
+  input  logic                   clk,
+  input  logic                   rst_n,
+
+  // line counts from the stops, slice s at [s]
+  input  logic [SLICES-1:0][4:0] lines,
+
+  // grants, to the first stop
+  output logic                   grant_valid,
+  output logic [2:0]             grant_slice,
+
+  // beats from the first stop, and the slice of the beat entering it
+  input  logic [2:0]             incoming_slice,
+  input  logic                   arrival_valid,
+  input  logic                   arrival_last,
+  input  logic [2:0]             arrival_slice,
+  input  logic [255:0]           arrival_data,
+
+  // trace FIFO write side
+  input  logic [4:0]             read_pointer,
+  input  logic                   write_hold,
+  output logic                   write_valid,
+  output logic [255:0]           write_data,
+  output logic                   write_clear
+);
+
+  localparam int CREDITS = 16;
+  localparam int COLUMNS = SLICES / 2;
+
+  // grant register, stops east, slice, stop register, stops west
+  localparam int ROUND_TRIP = 1 + (COLUMNS - 1) + DRAIN_LATENCY + 1 + (COLUMNS - 1);
+
+  function automatic logic [2:0] lowest_index(input logic [SLICES-1:0] request);
+    lowest_index = 3'd0;
+    for (int s = SLICES - 1; s >= 0; s--) begin
+      if (request[s]) begin
+        lowest_index = 3'(s);
+      end
+    end
+  endfunction
+
+  logic                    paused;
+  logic                    holding;
+  logic [SLICES-1:0]       eligible;
+  logic [SLICES-1:0]       after_last;
+  logic [2:0]              pick;
+  logic [2:0]              pick_gap;
+  logic                    select;
+  logic                    credit_free;
+  logic [4:0]              promised;
+  logic                    drained;
+  logic                    order_ready;
+  logic                    grant;
+
+  logic                    burst_active;
+  logic                    burst_started;
+  logic [2:0]              burst_slice;
+  logic [4:0]              burst_remaining;
+  logic [2:0]              burst_gap;
+  logic [2:0]              round_robin_last;
+  logic [1:0]              last_column;
+  logic [3:0]              since_grant;
+  logic [SLICES-1:0][2:0]  blank;
+  logic [4:0]              granted;
+
+  logic                    expect_header;
+  logic [SLICES-1:0][15:0] discarded;
+  logic [15:0]             lost_base;
+  logic [15:0]             lost_addend;
+  logic [15:0]             discarded_next;
+  logic [16:0]             lost_sum;
+  logic [15:0]             lost_total;
+
+  // ================================================================
+  // Hold
+  // ================================================================
+
+  // A hold lasts until the burst that had started when it came has been
+  // granted to its end and its last beat has arrived.
+  assign paused  = write_hold | holding;
+  assign drained = since_grant >= 4'(ROUND_TRIP);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      holding <= 1'b1;
+    end else begin
+      holding <= write_hold | (holding & (burst_active | !drained));
+    end
+  end
+
+  assign write_clear = paused;
+
+  // ================================================================
+  // Round-robin choice
+  // ================================================================
+
+  always_comb begin
+    for (int s = 0; s < SLICES; s++) begin
+      eligible[s]   = lines[s] != 5'd0 && blank[s] == 3'd0;
+      after_last[s] = eligible[s] && 3'(s) > round_robin_last;
+    end
+  end
+
+  assign pick   = after_last != '0 ? lowest_index(after_last) : lowest_index(eligible);
+  assign select = !burst_active && !paused && eligible != '0;
+
+  // A burst from a column nearer the controller than the last grant must
+  // wait two cycles for each column of difference, or its beats would
+  // overtake the last ones on the bus.
+  assign pick_gap = pick[1:0] < last_column ? {last_column - pick[1:0], 1'b0} : 3'd0;
+
+  // ================================================================
+  // Grants
+  // ================================================================
+
+  assign order_ready = since_grant > 4'(burst_gap);
+  assign grant       = burst_active && (paused ? burst_started : credit_free && (burst_started || order_ready));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      burst_active     <= 1'b0;
+      burst_started    <= 1'b0;
+      burst_slice      <= 3'd0;
+      burst_remaining  <= 5'd0;
+      burst_gap        <= 3'd0;
+      round_robin_last <= 3'd7;
+    end else if (select) begin
+      burst_active     <= 1'b1;
+      burst_started    <= 1'b0;
+      burst_slice      <= pick;
+      burst_gap        <= pick_gap;
+      round_robin_last <= pick;
+    end else if (grant) begin
+      burst_started <= 1'b1;
+      if (!burst_started) begin
+        burst_remaining <= lines[burst_slice] - 5'd1;
+      end else begin
+        burst_remaining <= burst_remaining - 5'd1;
+        if (burst_remaining == 5'd0) begin
+          burst_active <= 1'b0;
+        end
+      end
+    end else if (paused && !burst_started) begin
+      burst_active <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_column <= 2'd0;
+      since_grant <= 4'd15;
+    end else if (grant) begin
+      last_column <= burst_slice[1:0];
+      since_grant <= 4'd1;
+    end else if (since_grant != 4'd15) begin
+      since_grant <= since_grant + 4'd1;
+    end
+  end
+
+  // Line counts of a slice are ignored after its first grant until a value
+  // that the slice set after that grant reaches the controller.
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!rst_n) begin
+        blank[s] <= 3'd0;
+      end else if (grant && !burst_started && burst_slice == 3'(s)) begin
+        blank[s] <= 3'(s % 4) + 3'd3;
+      end else if (blank[s] != 3'd0) begin
+        blank[s] <= blank[s] - 3'd1;
+      end
+    end
+  end
+
+  // Credits count beats granted and not yet read. The check is made a
+  // cycle ahead against the read pointer of that cycle, which is never
+  // later than the true one, and a grant in that cycle takes one more.
+  assign promised = granted - read_pointer;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted     <= 5'd0;
+      credit_free <= 1'b0;
+    end else if (paused) begin
+      granted     <= 5'd0;
+      credit_free <= read_pointer == 5'd0;
+    end else begin
+      granted     <= granted + 5'(grant);
+      credit_free <= grant ? promised < 5'(CREDITS - 1) : promised < 5'(CREDITS);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      grant_valid <= 1'b0;
+      grant_slice <= 3'd0;
+    end else begin
+      grant_valid <= grant;
+      grant_slice <= burst_slice;
+    end
+  end
+
+  // every beat arrives within the round trip of the last grant
+  always_ff @(posedge clk) begin
+    if (rst_n && arrival_valid) begin
+      assert (since_grant <= 4'(ROUND_TRIP))
+        else $error("rtu_funnel_control: beat later than the round trip");
+    end
+  end
+
+  // ================================================================
+  // Arrival and header edit
+  // ================================================================
+
+  // The count of the arriving slice is read a cycle ahead, as the beat
+  // enters the first stop, and takes the update of the beat before it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_base <= 16'd0;
+    end else if (arrival_valid && incoming_slice == arrival_slice) begin
+      lost_base <= discarded_next;
+    end else begin
+      lost_base <= discarded[incoming_slice];
+    end
+  end
+
+  // A discarded header adds its own lost count, a discarded line adds one.
+  assign lost_addend    = paused && !expect_header ? 16'd1 : arrival_data[47:32];
+  assign lost_sum       = {1'b0, lost_base} + {1'b0, lost_addend};
+  assign lost_total     = lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
+  assign discarded_next = paused ? lost_total : expect_header ? 16'd0 : lost_base;
+
+  assign write_valid = arrival_valid && !paused;
+  assign write_data  = expect_header ? {arrival_data[255:48], lost_total, arrival_data[31:3], arrival_slice}
+                                     : arrival_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      expect_header <= 1'b1;
+    end else if (arrival_valid) begin
+      expect_header <= arrival_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!rst_n) begin
+        discarded[s] <= 16'd0;
+      end else if (arrival_valid && arrival_slice == 3'(s)) begin
+        discarded[s] <= discarded_next;
+      end
+    end
+  end
+
+endmodule
