@@ -72,10 +72,14 @@ first stage of a synchronizer.
 
 ``rst_trace_n`` and ``rst_fabric_n`` are active low and asynchronous at
 the pins. Each is synchronized by two flip-flops in its own domain
-(``rtu_reset_sync``). Every register is reset synchronously, because the
-scan flip-flops of the library have no asynchronous reset. The
-synchronized trace reset drives the slices' ``rst_n``, and each slice
-registers it once more at its input.
+(``rtu_reset_sync``). Every control register is reset synchronously,
+because the scan flip-flops of the library have no asynchronous reset.
+Wide data registers (pipeline data, FIFO entries, bus words) are not
+reset, and are always qualified by a valid bit that is. The synchronized
+trace reset reaches each slice column through one register, and each
+slice registers it once more at its input, so a slice leaves reset two
+cycles after the top's clk_trace logic. A register request or grant in
+the slice's first cycle after reset is not sent by the top.
 
 A reset of one domain alone is handled as section 9.4 states.
 
