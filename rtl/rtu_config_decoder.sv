@@ -22,6 +22,7 @@ module rtu_config_decoder
   output logic                        top_write,
   output logic [7:0]                  top_address,
   output logic [31:0]                 top_write_data,
+  input  logic                        top_read_valid,
   input  logic [31:0]                 top_read_data,
 
   // register bus, toward the column stops
@@ -37,8 +38,11 @@ module rtu_config_decoder
   localparam int SLOT_BITS   = $clog2(RESPONSES);
   localparam int TARGET_TOP  = 8;
 
-  // issue, stop, slice, stop, collect
+  // Slice reads pass the bus register, the stop, the slice, the stop
+  // and the collect register. Reads of the top and of no target are
+  // answered by the top registers with the slice latency.
   localparam int READ_STAGES = 2 + REG_LATENCY + 2;
+  localparam int NEAR_STAGES = REG_LATENCY;
 
   logic                   accept;
   logic                   read_accept;
@@ -66,7 +70,13 @@ module rtu_config_decoder
   logic                   present_valid;
 
   logic [READ_STAGES-1:0] tag_valid;
+  logic [NEAR_STAGES-1:0] tag_near;
   logic [SLOT_BITS-1:0]   tag_slot [READ_STAGES];
+  logic                   far_fill;
+  logic                   near_fill;
+  logic [SLOT_BITS-1:0]   far_slot;
+  logic [SLOT_BITS-1:0]   near_slot;
+  logic [31:0]            near_data;
   logic [31:0]            returned;
   logic [31:0]            collected;
 
@@ -156,13 +166,16 @@ module rtu_config_decoder
   // Responses in request order
   // ================================================================
 
-  // Each read takes the next slot when it issues. Reads of the top and of
-  // no target fill it at once, slice reads when their data return.
+  // Each read takes the next slot when it issues and fills it when its
+  // data return. Only one read issues a cycle, so a near and a far fill
+  // in one cycle are for different slots.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       tag_valid <= '0;
+      tag_near  <= '0;
     end else begin
       tag_valid <= {tag_valid[READ_STAGES-2:0], issue_read && issue_slice};
+      tag_near  <= {tag_near[NEAR_STAGES-2:0], issue_read && !issue_slice};
     end
   end
 
@@ -185,6 +198,14 @@ module rtu_config_decoder
     collected <= returned;
   end
 
+  // a read of no target gets no answer from the top registers
+  assign near_data = top_read_valid ? top_read_data : 32'd0;
+
+  assign far_fill  = tag_valid[READ_STAGES-1];
+  assign far_slot  = tag_slot[READ_STAGES-1];
+  assign near_fill = tag_near[NEAR_STAGES-1];
+  assign near_slot = tag_slot[NEAR_STAGES-1];
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate <= '0;
@@ -203,9 +224,9 @@ module rtu_config_decoder
     for (int i = 0; i < RESPONSES; i++) begin
       if (!rst_n) begin
         filled[i] <= 1'b0;
-      end else if (issue_read && !issue_slice && allocate == SLOT_BITS'(i)) begin
+      end else if (near_fill && near_slot == SLOT_BITS'(i)) begin
         filled[i] <= 1'b1;
-      end else if (tag_valid[READ_STAGES-1] && tag_slot[READ_STAGES-1] == SLOT_BITS'(i)) begin
+      end else if (far_fill && far_slot == SLOT_BITS'(i)) begin
         filled[i] <= 1'b1;
       end else if (move && head == SLOT_BITS'(i)) begin
         filled[i] <= 1'b0;
@@ -215,9 +236,9 @@ module rtu_config_decoder
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < RESPONSES; i++) begin
-      if (issue_read && !issue_slice && allocate == SLOT_BITS'(i)) begin
-        slot_data[i] <= top_valid ? top_read_data : 32'd0;
-      end else if (tag_valid[READ_STAGES-1] && tag_slot[READ_STAGES-1] == SLOT_BITS'(i)) begin
+      if (near_fill && near_slot == SLOT_BITS'(i)) begin
+        slot_data[i] <= near_data;
+      end else if (far_fill && far_slot == SLOT_BITS'(i)) begin
         slot_data[i] <= collected;
       end
     end

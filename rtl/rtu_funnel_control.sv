@@ -46,6 +46,27 @@ module rtu_funnel_control
     end
   endfunction
 
+  // 16-bit sum with carry out, by a parallel prefix of the carries
+  function automatic logic [16:0] prefix_sum(input logic [15:0] a, input logic [15:0] b);
+    logic [15:0] generate_bits;
+    logic [15:0] propagate_bits;
+    logic [15:0] group_generate;
+    logic [15:0] group_propagate;
+    logic [15:0] carry;
+    generate_bits   = a & b;
+    propagate_bits  = a ^ b;
+    group_generate  = generate_bits;
+    group_propagate = propagate_bits;
+    for (int distance = 1; distance < 16; distance = distance * 2) begin
+      for (int i = 15; i >= distance; i--) begin
+        group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - distance]);
+        group_propagate[i] = group_propagate[i] & group_propagate[i - distance];
+      end
+    end
+    carry = {group_generate[14:0], 1'b0};
+    prefix_sum = {group_generate[15], propagate_bits ^ carry};
+  endfunction
+
   logic                    paused;
   logic                    holding;
   logic [SLICES-1:0]       eligible;
@@ -73,10 +94,11 @@ module rtu_funnel_control
   logic                    expect_header;
   logic [SLICES-1:0][15:0] discarded;
   logic [15:0]             lost_base;
-  logic [15:0]             lost_addend;
   logic [15:0]             discarded_next;
-  logic [16:0]             lost_sum;
-  logic [15:0]             lost_total;
+  logic [16:0]             header_sum;
+  logic [15:0]             header_total;
+  logic [16:0]             line_sum;
+  logic [15:0]             line_total;
 
   // ================================================================
   // Hold
@@ -164,8 +186,10 @@ module rtu_funnel_control
     end
   end
 
-  // Line counts of a slice are ignored after its first grant until a value
-  // that the slice set after that grant reaches the controller.
+  // Line counts of a slice are ignored after its first grant until one
+  // shown at least 2 cycles after the grant reached the slice arrives.
+  // The grant takes c+1 cycles to column c and the stop's register one
+  // back, so the count is used again c+4 cycles after the grant.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (!rst_n) begin
@@ -230,14 +254,17 @@ module rtu_funnel_control
     end
   end
 
-  // A discarded header adds its own lost count, a discarded line adds one.
-  assign lost_addend    = paused && !expect_header ? 16'd1 : arrival_data[47:32];
-  assign lost_sum       = {1'b0, lost_base} + {1'b0, lost_addend};
-  assign lost_total     = lost_sum[16] ? 16'hFFFF : lost_sum[15:0];
-  assign discarded_next = paused ? lost_total : expect_header ? 16'd0 : lost_base;
+  // A header adds its own lost count and a discarded line adds one.
+  // Both sums are formed before the hold selects, which keeps the hold
+  // off the path of the header into the FIFO.
+  assign header_sum     = prefix_sum(lost_base, arrival_data[47:32]);
+  assign header_total   = header_sum[16] ? 16'hFFFF : header_sum[15:0];
+  assign line_sum       = prefix_sum(lost_base, 16'd1);
+  assign line_total     = line_sum[16] ? 16'hFFFF : line_sum[15:0];
+  assign discarded_next = !paused ? (expect_header ? 16'd0 : lost_base) : expect_header ? header_total : line_total;
 
   assign write_valid = arrival_valid && !paused;
-  assign write_data  = expect_header ? {arrival_data[255:48], lost_total, arrival_data[31:3], arrival_slice}
+  assign write_data  = expect_header ? {arrival_data[255:48], header_total, arrival_data[31:3], arrival_slice}
                                      : arrival_data;
 
   always_ff @(posedge clk) begin

@@ -6,7 +6,7 @@
 package rtu_pkg;
 
   // sizing
-  localparam int COMPARATORS  = 6;
+  localparam int COMPARATORS  = 4;
   localparam int SLICES       = 8;
   localparam int LANES        = 4;
 

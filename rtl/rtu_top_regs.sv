@@ -9,11 +9,12 @@ module rtu_top_regs
   input  logic                                      clk,
   input  logic                                      rst_n,
 
-  // access from the decoder
+  // access from the decoder, answered 2 cycles later as in a slice
   input  logic                                      access_valid,
   input  logic                                      access_write,
   input  logic [7:0]                                access_address,
   input  logic [31:0]                               access_write_data,
+  output logic                                      access_read_valid,
   output logic [31:0]                               access_read_data,
 
   // timestamp
@@ -38,6 +39,10 @@ module rtu_top_regs
   // slices 0 to 3 in the low word, 4 to 7 in the high word
   localparam int HALF = SLICES / 2;
 
+  logic        request_valid;
+  logic        request_write;
+  logic [7:0]  request_address;
+  logic [31:0] request_data;
   logic        read;
   logic        write;
   logic        xtrig_hit;
@@ -45,12 +50,31 @@ module rtu_top_regs
   logic        xtrig_high;
   logic [15:0] timestamp_high;
   logic [31:0] xtrig_word;
+  logic [31:0] read_value;
 
-  assign read       = access_valid && !access_write;
-  assign write      = access_valid && access_write;
-  assign xtrig_hit  = access_address[7:4] == ADDRESS_XTRIG[7:4];
-  assign xtrig_core = access_address[3:1];
-  assign xtrig_high = access_address[0];
+  // ================================================================
+  // Request register
+  // ================================================================
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      request_valid <= 1'b0;
+    end else begin
+      request_valid <= access_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write   <= access_write;
+    request_address <= access_address;
+    request_data    <= access_write_data;
+  end
+
+  assign read       = request_valid && !request_write;
+  assign write      = request_valid && request_write;
+  assign xtrig_hit  = request_address[7:4] == ADDRESS_XTRIG[7:4];
+  assign xtrig_core = request_address[3:1];
+  assign xtrig_high = request_address[0];
 
   // ================================================================
   // Writes
@@ -59,8 +83,8 @@ module rtu_top_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       sync_shift <= 5'd0;
-    end else if (write && access_address == ADDRESS_TS_SYNC) begin
-      sync_shift <= access_write_data[4:0];
+    end else if (write && request_address == ADDRESS_TS_SYNC) begin
+      sync_shift <= request_data[4:0];
     end
   end
 
@@ -72,20 +96,20 @@ module rtu_top_regs
           if (!rst_n) begin
             sources[c][COMPARATORS*s+k] <= 1'b0;
           end else if (write && xtrig_hit && xtrig_core == 3'(c) && xtrig_high == (s >= HALF)) begin
-            sources[c][COMPARATORS*s+k] <= access_write_data[8*(s%HALF)+k];
+            sources[c][COMPARATORS*s+k] <= request_data[8*(s%HALF)+k];
           end
         end
       end
     end
   end
 
-  assign resume = write && access_address == ADDRESS_HALT ? access_write_data[SLICES-1:0] : '0;
+  assign resume = write && request_address == ADDRESS_HALT ? request_data[SLICES-1:0] : '0;
 
   // high timestamp half, latched by a TS_LO read
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       timestamp_high <= 16'd0;
-    end else if (read && access_address == ADDRESS_TS_LO) begin
+    end else if (read && request_address == ADDRESS_TS_LO) begin
       timestamp_high <= timestamp[47:32];
     end
   end
@@ -104,18 +128,32 @@ module rtu_top_regs
   end
 
   always_comb begin
-    access_read_data = 32'd0;
+    read_value = 32'd0;
     if (xtrig_hit) begin
-      access_read_data = xtrig_word;
+      read_value = xtrig_word;
     end else begin
-      case (access_address)
-        ADDRESS_ID:      access_read_data = IDENTITY;
-        ADDRESS_TS_LO:   access_read_data = timestamp[31:0];
-        ADDRESS_TS_HI:   access_read_data = {16'd0, timestamp_high};
-        ADDRESS_TS_SYNC: access_read_data = {27'd0, sync_shift};
-        ADDRESS_HALT:    access_read_data = {{(32-SLICES){1'b0}}, halt_state};
-        default:         access_read_data = 32'd0;
+      case (request_address)
+        ADDRESS_ID:      read_value = IDENTITY;
+        ADDRESS_TS_LO:   read_value = timestamp[31:0];
+        ADDRESS_TS_HI:   read_value = {16'd0, timestamp_high};
+        ADDRESS_TS_SYNC: read_value = {27'd0, sync_shift};
+        ADDRESS_HALT:    read_value = {{(32-SLICES){1'b0}}, halt_state};
+        default:         read_value = 32'd0;
       endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      access_read_valid <= 1'b0;
+    end else begin
+      access_read_valid <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      access_read_data <= read_value;
     end
   end
 

@@ -59,6 +59,12 @@ module rtu_trace_fifo (
   logic [4:0]                write_seen;
   logic                      read_load;
   logic                      output_valid;
+  logic                      output_free;
+  logic [4:0]                entry_lines;
+  logic [4:0]                lines_left;
+  logic                      padding;
+  logic                      pad_due;
+  logic                      pad_load;
 
   // ================================================================
   // Hold handshake
@@ -171,9 +177,12 @@ module rtu_trace_fifo (
     );
   end
 
-  assign write_seen = gray_to_binary(write_gray_seen);
-  assign read_load  = !read_hold && write_seen != read_position && (!output_valid || trace_ready);
-  assign read_next  = read_hold ? 5'd0 : read_position + 5'(read_load);
+  assign write_seen  = gray_to_binary(write_gray_seen);
+  assign output_free = !output_valid || trace_ready;
+  assign pad_due     = padding && lines_left != 5'd0;
+  assign pad_load    = pad_due && output_free;
+  assign read_load   = !read_hold && !pad_due && write_seen != read_position && output_free;
+  assign read_next   = read_hold ? 5'd0 : read_position + 5'(read_load);
 
   always_ff @(posedge clk_fabric) begin
     if (!fabric_rst_n) begin
@@ -200,13 +209,42 @@ module rtu_trace_fifo (
     end
   end
 
-  // output register
+  // Lines of the burst on trace_data not yet loaded into the output
+  // register. The FIFO starts with a header after either reset, so a
+  // beat loaded while the count is 0 is a header and sets it.
+  assign entry_lines = entry[read_position[3:0]][8:4];
+
+  always_ff @(posedge clk_fabric) begin
+    if (!fabric_rst_n) begin
+      lines_left <= 5'd0;
+    end else if (pad_load) begin
+      lines_left <= lines_left - 5'd1;
+    end else if (read_load && lines_left == 5'd0) begin
+      lines_left <= entry_lines;
+    end else if (read_load) begin
+      lines_left <= lines_left - 5'd1;
+    end
+  end
+
+  // A hold while this side is out of reset comes from a trace reset,
+  // which has discarded the rest of the burst. Pad lines complete it,
+  // so that the consumer's framing holds, and the FIFO is read again
+  // only after the last of them.
+  always_ff @(posedge clk_fabric) begin
+    if (!fabric_rst_n) begin
+      padding <= 1'b0;
+    end else if (read_hold) begin
+      padding <= 1'b1;
+    end else if (lines_left == 5'd0) begin
+      padding <= 1'b0;
+    end
+  end
+
+  // output register, held until the beat moves
   always_ff @(posedge clk_fabric) begin
     if (!fabric_rst_n) begin
       output_valid <= 1'b0;
-    end else if (read_hold) begin
-      output_valid <= 1'b0;
-    end else if (read_load) begin
+    end else if (pad_load || read_load) begin
       output_valid <= 1'b1;
     end else if (trace_ready) begin
       output_valid <= 1'b0;
@@ -214,7 +252,9 @@ module rtu_trace_fifo (
   end
 
   always_ff @(posedge clk_fabric) begin
-    if (read_load) begin
+    if (pad_load) begin
+      trace_data <= 256'd0;
+    end else if (read_load) begin
       trace_data <= entry[read_position[3:0]];
     end
   end

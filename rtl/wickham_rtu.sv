@@ -57,6 +57,7 @@ module wickham_rtu
   // resets
   logic                                      trace_rst_n;
   logic                                      fabric_rst_n;
+  logic [COLUMNS-1:0]                        column_rst_n;
 
   // slice drain ports
   logic [SLICES-1:0][255:0]                  drain_data;
@@ -102,6 +103,7 @@ module wickham_rtu
   logic                                      top_write;
   logic [7:0]                                top_address;
   logic [31:0]                               top_write_data;
+  logic                                      top_read_valid;
   logic [31:0]                               top_read_data;
 
   // timestamp
@@ -177,6 +179,7 @@ module wickham_rtu
     .top_write      (top_write),
     .top_address    (top_address),
     .top_write_data (top_write_data),
+    .top_read_valid (top_read_valid),
     .top_read_data  (top_read_data),
     .bus_valid      (request_valid),
     .bus_write      (request_write),
@@ -192,6 +195,7 @@ module wickham_rtu
     .access_write      (top_write),
     .access_address    (top_address),
     .access_write_data (top_write_data),
+    .access_read_valid (top_read_valid),
     .access_read_data  (top_read_data),
     .timestamp         (count),
     .sync_shift        (sync_shift),
@@ -210,6 +214,12 @@ module wickham_rtu
   assign funnel_data[COLUMNS]  = 256'd0;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : gen_column
+    // The slices of a column take the reset from this register, which is
+    // placed at the column, so the reset crosses the die between registers.
+    always_ff @(posedge clk_trace) begin
+      column_rst_n[c] <= trace_rst_n;
+    end
+
     rtu_register_stop u_register_stop (
       .clk             (clk_trace),
       .rst_n           (trace_rst_n),
@@ -309,7 +319,7 @@ module wickham_rtu
 
   rtu_slice u_slice0 (
     .clk_trace   (clk_trace),
-    .rst_n       (trace_rst_n),
+    .rst_n       (column_rst_n[0]),
     .rec_valid   (rec0_valid),
     .rec_data    (rec0_data),
     .halt_req    (halt_req[0]),
@@ -335,7 +345,7 @@ module wickham_rtu
 
   rtu_slice u_slice1 (
     .clk_trace   (clk_trace),
-    .rst_n       (trace_rst_n),
+    .rst_n       (column_rst_n[1]),
     .rec_valid   (rec1_valid),
     .rec_data    (rec1_data),
     .halt_req    (halt_req[1]),
@@ -361,7 +371,7 @@ module wickham_rtu
 
   rtu_slice u_slice2 (
     .clk_trace   (clk_trace),
-    .rst_n       (trace_rst_n),
+    .rst_n       (column_rst_n[2]),
     .rec_valid   (rec2_valid),
     .rec_data    (rec2_data),
     .halt_req    (halt_req[2]),
@@ -387,7 +397,7 @@ module wickham_rtu
 
   rtu_slice u_slice3 (
     .clk_trace   (clk_trace),
-    .rst_n       (trace_rst_n),
+    .rst_n       (column_rst_n[3]),
     .rec_valid   (rec3_valid),
     .rec_data    (rec3_data),
     .halt_req    (halt_req[3]),
@@ -413,7 +423,7 @@ module wickham_rtu
 
   rtu_slice u_slice4 (
     .clk_trace   (clk_trace),
-    .rst_n       (trace_rst_n),
+    .rst_n       (column_rst_n[0]),
     .rec_valid   (rec4_valid),
     .rec_data    (rec4_data),
     .halt_req    (halt_req[4]),
@@ -439,7 +449,7 @@ module wickham_rtu
 
   rtu_slice u_slice5 (
     .clk_trace   (clk_trace),
-    .rst_n       (trace_rst_n),
+    .rst_n       (column_rst_n[1]),
     .rec_valid   (rec5_valid),
     .rec_data    (rec5_data),
     .halt_req    (halt_req[5]),
@@ -465,7 +475,7 @@ module wickham_rtu
 
   rtu_slice u_slice6 (
     .clk_trace   (clk_trace),
-    .rst_n       (trace_rst_n),
+    .rst_n       (column_rst_n[2]),
     .rec_valid   (rec6_valid),
     .rec_data    (rec6_data),
     .halt_req    (halt_req[6]),
@@ -491,7 +501,7 @@ module wickham_rtu
 
   rtu_slice u_slice7 (
     .clk_trace   (clk_trace),
-    .rst_n       (trace_rst_n),
+    .rst_n       (column_rst_n[3]),
     .rec_valid   (rec7_valid),
     .rec_data    (rec7_data),
     .halt_req    (halt_req[7]),
