@@ -1,0 +1,97 @@
+# ------------------------------------------------------------------
+# config.mk
+# Flow settings of the top level
+# ------------------------------------------------------------------
+
+export DESIGN_NAME   = wickham_rtu
+export PLATFORM      = asap7
+
+export VERILOG_FILES = $(PROJECT_DIR)/rtl/rtu_pkg.sv \
+                       $(filter-out %/rtu_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+
+# scan_en is left free here, and held in each sign-off mode
+export SDC_FILE      = $(PROJECT_DIR)/constraints/wickham_rtu_flow.sdc
+
+# ==================================================================
+# Hardened slice
+# ==================================================================
+
+# The slice's views come from its own flow. SLICE_VIEWS may name
+# another folder with the same files.
+FLOW_BLOCKS     = rtu_slice
+SLICE_VIEWS    ?= $(PROJECT_DIR)/build/flow/rtu_slice
+SLICE_LEF       = $(SLICE_VIEWS)/rtu_slice.lef
+SLICE_SLOW_LIB  = $(SLICE_VIEWS)/rtu_slice_slow.lib
+SLICE_FAST_LIB  = $(SLICE_VIEWS)/rtu_slice_fast.lib
+
+# ==================================================================
+# Libraries and corners
+# ==================================================================
+
+SS_LIBS   = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(1)_SS_nldm_2*.lib*))
+
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = slow fast
+export SLOW_LIB_FILES   = $(foreach vt,$(ASAP7_USE_VT),$(call SS_LIBS,$(vt))) $(SLICE_SLOW_LIB)
+export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
+export ADDITIONAL_LEFS  = $(SLICE_LEF)
+export ADDITIONAL_LIBS  = $(SLICE_SLOW_LIB)
+
+# DFFHQx4 has no scan twin, and the x1p and xp cells crowd pins.
+export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+
+# ==================================================================
+# Synthesis
+# ==================================================================
+
+# The slice's Liberty view stands for its RTL, so the slices stay
+# instances. It comes last, because the first library sets the units.
+export SYNTH_VT        = LVT RVT SLVT
+export SYNTH_LIB_FILES = $(foreach vt,$(SYNTH_VT),$(call SS_LIBS,$(vt))) $(SLICE_SLOW_LIB)
+export SYNTH_DONT_USE  = $(DONT_USE_CELLS) SDF*
+
+# ==================================================================
+# Floorplan
+# ==================================================================
+
+# The die, the core and the slice places follow from the slice outline
+# (geometry.tcl), so die.tcl sets DIE_AREA and CORE_AREA.
+export PRE_FLOORPLAN_TCL    = $(DESIGN_DIR)/die.tcl
+export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/pins.tcl
+export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
+
+# Rows stop 2.16 um short of the slices, which leaves the channels
+# between slices without rows and keeps the halo clear for their pins.
+# The macro placer gets no halo of its own: with one, it blocked the
+# whole band beside the east slices and pushed their port buffers 40
+# um west.
+export MACRO_ROWS_HALO_X    = 2.16
+export MACRO_ROWS_HALO_Y    = 2.16
+export MACRO_PLACE_HALO     = 0 0
+
+export MIN_ROUTING_LAYER    = M2
+export MAX_ROUTING_LAYER    = M7
+
+# ==================================================================
+# Placement
+# ==================================================================
+
+export PLACE_DENSITY          = 0.60
+export GPL_TIMING_DRIVEN      = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+
+# The west column keeps its own logic (west.tcl), and ports are
+# buffered after global placement, at their pins (ports.tcl).
+export PRE_GLOBAL_PLACE_TCL   = $(DESIGN_DIR)/west.tcl
+export DONT_BUFFER_PORTS      = 1
+export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/ports.tcl
+
+# ==================================================================
+# Checks
+# ==================================================================
+
+CHECK_SDC_FILES = $(PROJECT_DIR)/constraints/wickham_rtu_func.sdc \
+                  $(PROJECT_DIR)/constraints/wickham_rtu_shift.sdc
+EQ_LIB_FILES    = $(SYNTH_LIB_FILES)
