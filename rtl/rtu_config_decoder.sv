@@ -66,16 +66,12 @@ module rtu_config_decoder
   logic [RESPONSES-1:0]   filled;
   logic [31:0]            slot_data [RESPONSES];
 
-  logic                   move;
-  logic                   present_valid;
 
-  logic [READ_STAGES-1:0] tag_valid;
-  logic [NEAR_STAGES-1:0] tag_near;
-  logic [SLOT_BITS-1:0]   tag_slot [READ_STAGES];
-  logic                   far_fill;
-  logic                   near_fill;
-  logic [SLOT_BITS-1:0]   far_slot;
-  logic [SLOT_BITS-1:0]   near_slot;
+  logic [READ_STAGES-2:0] tag_valid;
+  logic [NEAR_STAGES-2:0] tag_near;
+  logic [SLOT_BITS-1:0]   tag_slot [READ_STAGES-1];
+  logic [RESPONSES-1:0]   far_fill;
+  logic [RESPONSES-1:0]   near_fill;
   logic [31:0]            near_data;
   logic [31:0]            returned;
   logic [31:0]            collected;
@@ -86,7 +82,7 @@ module rtu_config_decoder
 
   assign accept      = cfg_in_valid && cfg_in_ready;
   assign read_accept = accept && !expect_data && !cfg_in_data[31];
-  assign pop         = present_valid && cfg_out_ready;
+  assign pop         = cfg_out_valid && cfg_out_ready;
 
   always_comb begin
     expect_data_next = expect_data;
@@ -174,15 +170,35 @@ module rtu_config_decoder
       tag_valid <= '0;
       tag_near  <= '0;
     end else begin
-      tag_valid <= {tag_valid[READ_STAGES-2:0], issue_read && issue_slice};
-      tag_near  <= {tag_near[NEAR_STAGES-2:0], issue_read && !issue_slice};
+      tag_valid[0] <= issue_read && issue_slice;
+      tag_near[0]  <= issue_read && !issue_slice;
+      for (int i = 1; i < READ_STAGES - 1; i++) begin
+        tag_valid[i] <= tag_valid[i - 1];
+      end
+      for (int i = 1; i < NEAR_STAGES - 1; i++) begin
+        tag_near[i] <= tag_near[i - 1];
+      end
     end
   end
 
   always_ff @(posedge clk) begin
     tag_slot[0] <= allocate;
-    for (int i = 1; i < READ_STAGES; i++) begin
+    for (int i = 1; i < READ_STAGES - 1; i++) begin
       tag_slot[i] <= tag_slot[i - 1];
+    end
+  end
+
+  // The last stage holds one flag a slot, so that the write enables of
+  // each slot come straight from a register.
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RESPONSES; i++) begin
+      if (!rst_n) begin
+        near_fill[i] <= 1'b0;
+        far_fill[i]  <= 1'b0;
+      end else begin
+        near_fill[i] <= tag_near[NEAR_STAGES-2] && tag_slot[NEAR_STAGES-2] == SLOT_BITS'(i);
+        far_fill[i]  <= tag_valid[READ_STAGES-2] && tag_slot[READ_STAGES-2] == SLOT_BITS'(i);
+      end
     end
   end
 
@@ -201,11 +217,6 @@ module rtu_config_decoder
   // a read of no target gets no answer from the top registers
   assign near_data = top_read_valid ? top_read_data : 32'd0;
 
-  assign far_fill  = tag_valid[READ_STAGES-1];
-  assign far_slot  = tag_slot[READ_STAGES-1];
-  assign near_fill = tag_near[NEAR_STAGES-1];
-  assign near_slot = tag_slot[NEAR_STAGES-1];
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       allocate <= '0;
@@ -214,7 +225,7 @@ module rtu_config_decoder
       if (issue_read) begin
         allocate <= allocate + 1'b1;
       end
-      if (move) begin
+      if (pop) begin
         head <= head + 1'b1;
       end
     end
@@ -224,11 +235,9 @@ module rtu_config_decoder
     for (int i = 0; i < RESPONSES; i++) begin
       if (!rst_n) begin
         filled[i] <= 1'b0;
-      end else if (near_fill && near_slot == SLOT_BITS'(i)) begin
+      end else if (near_fill[i] || far_fill[i]) begin
         filled[i] <= 1'b1;
-      end else if (far_fill && far_slot == SLOT_BITS'(i)) begin
-        filled[i] <= 1'b1;
-      end else if (move && head == SLOT_BITS'(i)) begin
+      end else if (pop && head == SLOT_BITS'(i)) begin
         filled[i] <= 1'b0;
       end
     end
@@ -236,34 +245,19 @@ module rtu_config_decoder
 
   always_ff @(posedge clk) begin
     for (int i = 0; i < RESPONSES; i++) begin
-      if (near_fill && near_slot == SLOT_BITS'(i)) begin
+      if (near_fill[i]) begin
         slot_data[i] <= near_data;
-      end else if (far_fill && far_slot == SLOT_BITS'(i)) begin
+      end else if (far_fill[i]) begin
         slot_data[i] <= collected;
       end
     end
   end
 
-  // output register, counted among the reserved responses
-  assign move = filled[head] && (!present_valid || cfg_out_ready);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      present_valid <= 1'b0;
-    end else if (move) begin
-      present_valid <= 1'b1;
-    end else if (cfg_out_ready) begin
-      present_valid <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (move) begin
-      cfg_out_data <= slot_data[head];
-    end
-  end
+  // The head slot drives the port, so that cfg_out_ready reaches only
+  // the pointer and the slot flags.
+  assign cfg_out_data = slot_data[head];
 
   // low from the first cycle of a trace reset
-  assign cfg_out_valid = present_valid & rst_n;
+  assign cfg_out_valid = filled[head] & rst_n;
 
 endmodule

@@ -46,27 +46,6 @@ module rtu_funnel_control
     end
   endfunction
 
-  // 16-bit sum with carry out, by a parallel prefix of the carries
-  function automatic logic [16:0] prefix_sum(input logic [15:0] a, input logic [15:0] b);
-    logic [15:0] generate_bits;
-    logic [15:0] propagate_bits;
-    logic [15:0] group_generate;
-    logic [15:0] group_propagate;
-    logic [15:0] carry;
-    generate_bits   = a & b;
-    propagate_bits  = a ^ b;
-    group_generate  = generate_bits;
-    group_propagate = propagate_bits;
-    for (int distance = 1; distance < 16; distance = distance * 2) begin
-      for (int i = 15; i >= distance; i--) begin
-        group_generate[i]  = group_generate[i] | (group_propagate[i] & group_generate[i - distance]);
-        group_propagate[i] = group_propagate[i] & group_propagate[i - distance];
-      end
-    end
-    carry = {group_generate[14:0], 1'b0};
-    prefix_sum = {group_generate[15], propagate_bits ^ carry};
-  endfunction
-
   logic                    paused;
   logic                    holding;
   logic [SLICES-1:0]       eligible;
@@ -257,9 +236,9 @@ module rtu_funnel_control
   // A header adds its own lost count and a discarded line adds one.
   // Both sums are formed before the hold selects, which keeps the hold
   // off the path of the header into the FIFO.
-  assign header_sum     = prefix_sum(lost_base, arrival_data[47:32]);
+  assign header_sum     = {1'b0, lost_base} + {1'b0, arrival_data[47:32]};
   assign header_total   = header_sum[16] ? 16'hFFFF : header_sum[15:0];
-  assign line_sum       = prefix_sum(lost_base, 16'd1);
+  assign line_sum       = {1'b0, lost_base} + 17'd1;
   assign line_total     = line_sum[16] ? 16'hFFFF : line_sum[15:0];
   assign discarded_next = !paused ? (expect_header ? 16'd0 : lost_base) : expect_header ? header_total : line_total;
 
