@@ -1,0 +1,9 @@
+run,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells
+slice_place_no_repair,place,-75.4,-1335.2,15.3,,,6532,44244
+slice_place_repair,place,6.9,0.0,16.1,,,6567,43917
+slice_core_136,place,-11.1,-192.4,16.0,,,6644,46021
+slice_flop_vt,place,-115.3,-8195.4,16.9,,,6541,44287
+slice_scan_enable,place,25.7,0.0,14.8,,,6162,41556
+slice_core_134,place,40.9,0.0,15.3,,,5991,39793
+slice_ci_flow,place,44.6,0.0,14.6,,,5904,37923
+slice_cts_trial,cts,32.9,0.0,25.6,,,6262,41368
