@@ -99,3 +99,9 @@ set_input_delay  {*}$trace_clock -max 655 $scan_inputs
 set_input_delay  {*}$trace_clock -min 0   $scan_inputs
 set_output_delay {*}$trace_clock -max 655 [get_ports {scan_out[*]}]
 set_output_delay {*}$trace_clock -min 0   [get_ports {scan_out[*]}]
+
+# scan_en is held in functional mode and changes only with the 10 ns
+# shift clock, so its tree to every scan flop is bounded at half the
+# shift period here. The sign-off modes hold it by case analysis and
+# time it in shift mode.
+set_max_delay 5000 -from [get_ports scan_en]

@@ -83,13 +83,11 @@ set_output_delay {*}$fabric_clock -min 0   [get_ports {scan_out[33]}]
 set_input_delay  {*}$trace_clock  -max 355 [get_ports scan_en]
 set_input_delay  {*}$trace_clock  -min 0   [get_ports scan_en]
 
-# scan_en changes only between shift and capture, never from one
-# functional cycle to the next, so its tree to every scan flop of the
-# slices gets two cycles here.
-set_multicycle_path -setup 2 -from [get_ports scan_en]
-
-# The hold check of scan_en stays at the launch edge.
-set_multicycle_path -hold 1 -from [get_ports scan_en]
+# scan_en is held in functional mode and changes only with the 10 ns
+# shift clock, so its tree to every scan flop of the slices is bounded
+# at half the shift period here. The sign-off modes hold it by case
+# analysis and time it in shift mode.
+set_max_delay 5000 -from [get_ports scan_en]
 
 # ==================================================================
 # Resets

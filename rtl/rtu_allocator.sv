@@ -36,7 +36,7 @@ module rtu_allocator
   output logic [5:0]                     overflow_offset,
 
   // placement
-  output logic [5:0]                     chunk_offset,
+  output logic [6:0]                     chunk_offset,
   output logic                           line_emit,
   output logic [8:0]                     line_index,
   output logic                           line_last,
@@ -50,24 +50,25 @@ module rtu_allocator
 
   // status
   output logic [8:0]                     next_line,
-  output logic                           writer_active,
-  output logic                           stopped
+  output logic                           writer_active
 );
 
   // ================================================================
   // State
   // ================================================================
 
+  // The residue holds up to two lines, slot 0 at line and slot 1
+  // after it. Each slot can carry the end of a half (a jump follows
+  // it) and a stop from a flush that has not left yet.
   logic           active;
   logic           mode;
-  logic           stopped_state;
   logic           enable_seen;
   logic           start_pending;
   logic           flush_pending;
-  logic [5:0]     residue;
+  logic [6:0]     residue;
   logic [8:0]     line;
-  logic           close_pending;
-  logic           stop_pending;
+  logic [1:0]     slot_last;
+  logic [1:0]     slot_stop;
   logic           synced;
   logic           ts_pending;
   logic [LANES:0] taken_previous;   // scenario of this batch
@@ -77,8 +78,10 @@ module rtu_allocator
   // ================================================================
 
   logic start_now;
+  logic restart;
   logic live;
   logic disable_now;
+  logic traced;
   logic mode_now;
   logic stop_now;
   logic flush;
@@ -86,14 +89,17 @@ module rtu_allocator
   logic closing;
 
   // A start waits for an empty window, so the last line of the
-  // previous trace never shares a cycle with it.
-  assign start_now   = start_pending & ~active & (residue == 6'd0);
+  // previous trace never shares a cycle with it. A stream trace after
+  // a stream trace goes on at the next line, any other start at 0.
+  assign start_now   = start_pending & ~active & (residue == 7'd0);
+  assign restart     = start_now & (trace_mode | mode);
   assign live        = active | start_now;
   assign disable_now = active & ~trace_enable;
+  assign traced      = live & ~disable_now;
   assign mode_now    = start_now ? trace_mode : mode;
 
   // records of the disable cycle are not traced
-  assign stop_now = live & ~disable_now & |(lane_hit & cmp_stop);
+  assign stop_now = traced & |(lane_hit & cmp_stop);
   assign flush    = live & (flush_pending | stop_now | disable_now);
   assign stopping = stop_now | (disable_now & mode_now);
   assign closing  = flush & ~mode_now;
@@ -102,7 +108,7 @@ module rtu_allocator
   logic             ts_now;
   logic             need_sync;
 
-  assign valid_now = lane_valid & {LANES{live & ~disable_now}};
+  assign valid_now = lane_valid & {LANES{traced}};
   assign ts_now    = live & (ts_pending | start_now | (ts_sync & ~disable_now));
   assign need_sync = (|valid_now | ts_now) & (~synced | start_now);
 
@@ -116,11 +122,9 @@ module rtu_allocator
   // candidate, so the loop is a compare, a priority and a select.
   localparam int CANDIDATES = 2 * (LANES + 1);
 
-  logic       traced;
   logic [5:0] lanes_below [LANES+1];
   logic [5:0] sync_bytes;
 
-  assign traced         = live & ~disable_now;
   assign lanes_below[0] = 6'd0;
   assign sync_bytes     = need_sync ? 6'(SYNC_BYTES) : 6'd0;
 
@@ -133,17 +137,12 @@ module rtu_allocator
     end
   end
 
-  // room after the sync packet; a flush may fill the window to 64
+  // room after the sync packet, flush cycles included; 80 - r is
+  // already 48 at r = 32
   logic [6:0] room;
   logic [6:0] room_left;
 
-  always_comb begin
-    if (flush)
-      room = (residue <= 6'd16) ? 7'd48 : 7'd64 - 7'(residue);
-    else
-      room = (residue <= 6'd32) ? 7'd48 : 7'd80 - 7'(residue);
-  end
-
+  assign room      = (residue[6] | residue[5]) ? 7'd80 - residue : 7'd48;
   assign room_left = room - 7'(sync_bytes);
 
   logic [CANDIDATES-1:0] fit;
@@ -207,20 +206,33 @@ module rtu_allocator
     end
   end
 
-  // a flush pads the window to one or two whole lines
-  logic       two_lines;
+  // The window holds at most 80 bytes. A flush rounds what is left
+  // after the line up to a whole line (0, 32 or 64).
   logic       emit;
-  logic [5:0] residue_next;
-  logic       end_nonzero;
-  logic       end_above_32;
-  logic       end_above_64;
+  logic       window_empty;
+  logic       window_part;
+  logic [6:0] residue_next;
 
-  assign two_lines    = flush & (window > 8'd32);
-  assign emit         = flush | (window >= 8'd32);
-  assign residue_next = flush ? {two_lines, 5'd0} : {window[6], window[4:0]};
-  assign end_nonzero  = flush | (window != 8'd0);
-  assign end_above_32 = flush ? two_lines : (window > 8'd32);
-  assign end_above_64 = ~flush & (window > 8'd64);
+  assign emit         = window[6] | window[5];
+  assign window_empty = window == 8'd0;
+  assign window_part  = window[4:0] != 5'd0;
+
+  always_comb begin
+    if (flush)
+      residue_next = {window[6] & window_part, window[6] ^ window_part, 5'd0};
+    else
+      residue_next = {1'b0, window[6], window[4:0]};
+  end
+
+  // last byte of the window in slot 0, 1 or 2 (window 1 to 32, 33 to
+  // 64, 65 to 80)
+  logic end_slot0;
+  logic end_slot1;
+  logic end_slot2;
+
+  assign end_slot2 = window[6] & window_part;
+  assign end_slot1 = (window[6] & ~window_part) | (window[5] & window_part);
+  assign end_slot0 = ~window[6] & ((window[5] & ~window_part) | (~window[5] & window_part));
 
   // ================================================================
   // Chunk contents
@@ -276,147 +288,217 @@ module rtu_allocator
   end
 
   // ================================================================
-  // Lines and blocks
+  // Lines of the window
   // ================================================================
 
-  // lines of the window: line, then second, then second_plus
-  logic [8:0] line_plus;
-  logic [8:0] line_jump;
-  logic [8:0] second;
-  logic [8:0] second_plus;
-  logic [4:0] second_jump_block;
-  logic       close_first;
-  logic [8:0] after_first;
+  // Slot k+1 follows slot k, or starts the other half when slot k ends
+  // a half. Slot 3 exists only after a flush that ends in slot 2.
+  logic [8:0] line0;
+  logic [8:0] plus0;
+  logic [8:0] jump0;
+  logic [8:0] line1;
+  logic [8:0] plus1;
+  logic [8:0] jump1;
+  logic [8:0] line2;
+  logic [4:0] plus2_block;
+  logic [4:0] jump2_block;
 
-  assign line_plus   = line + 9'd1;
-  assign line_jump   = {~line[8], 8'd0};
-  assign second      = close_pending ? line_jump : line_plus;
-  assign second_plus = second + 9'd1;
-  assign second_jump_block = {~second[8], 4'd0};
-  assign close_first = close_pending | (closing & ~two_lines);
-  assign after_first = close_first ? line_jump : line_plus;
+  assign line0 = restart ? 9'd0 : line;
+  assign plus0 = line0 + 9'd1;
+  assign jump0 = {~line0[8], 8'd0};
+  assign line1 = slot_last[0] ? jump0 : plus0;
+  assign plus1 = line1 + 9'd1;
+  assign jump1 = {~line1[8], 8'd0};
+  assign line2 = slot_last[1] ? jump1 : plus1;
+  assign plus2_block = 5'((line2 + 9'd1) >> 4);
+  assign jump2_block = {~line2[8], 4'd0};
 
-  // write position before the chunk, and whether the chunk leaves its
-  // block; each outcome is compared before the choice is known
+  // write position: the line that the next byte goes to
   logic [8:0] fill_line;
   logic [4:0] fill_block;
-  logic       same_line;
-  logic       same_line_plus;
-  logic       same_line_jump;
-  logic       same_second;
-  logic       same_second_plus;
-  logic       same_second_jump;
-  logic       fill_same;
-
-  assign fill_line        = residue[5] ? second : line;
-  assign fill_block       = fill_line[8:4];
-  assign same_line        = line[8:4] == fill_block;
-  assign same_line_plus   = line_plus[8:4] == fill_block;
-  assign same_line_jump   = line_jump[8:4] == fill_block;
-  assign same_second      = second[8:4] == fill_block;
-  assign same_second_plus = second_plus[8:4] == fill_block;
-  assign same_second_jump = second_jump_block == fill_block;
 
   always_comb begin
-    if (flush && two_lines)
-      fill_same = closing ? same_second_jump : same_second_plus;
-    else if (flush)
-      fill_same = close_first ? same_line_jump : same_line_plus;
-    else if (window[6])
-      fill_same = same_second_plus;
-    else if (window[5])
-      fill_same = same_second;
+    if (residue[6])
+      fill_line = line2;
+    else if (residue[5])
+      fill_line = line1;
     else
-      fill_same = same_line;
+      fill_line = line0;
+  end
+
+  assign fill_block = fill_line[8:4];
+
+  // ================================================================
+  // Flush marks
+  // ================================================================
+
+  // A flush marks its last line, or the last line written when it
+  // adds none. In stream mode the mark ends the half of the write
+  // position, unless the flush spilled past line 255, which ended that
+  // half already. A flush on an empty window is an event of its own.
+  logic [2:0] mark_last;
+  logic [2:0] mark_stop;
+  logic       alone_last;
+  logic       alone_stop;
+
+  assign mark_last[0] = closing & end_slot0;
+  assign mark_last[1] = closing & end_slot1 & (line1[8] == fill_line[8]);
+  assign mark_last[2] = closing & end_slot2 & (line2[8] == fill_line[8]);
+  assign mark_stop[0] = flush & stopping & end_slot0;
+  assign mark_stop[1] = flush & stopping & end_slot1;
+  assign mark_stop[2] = flush & stopping & end_slot2;
+  assign alone_last   = closing & window_empty & (line0[7:0] != 8'd0);
+  assign alone_stop   = flush & stopping & window_empty;
+
+  logic last0;
+
+  assign last0 = slot_last[0] | mark_last[0];
+
+  // ================================================================
+  // Line pointer and blocks
+  // ================================================================
+
+  logic [8:0] line_next;
+
+  always_comb begin
+    if (emit)
+      line_next = last0 ? jump0 : plus0;
+    else if (alone_last)
+      line_next = jump0;
+    else
+      line_next = line0;
+  end
+
+  // Write position after the chunk: the slot of the window's end, or
+  // after a flush the slot behind its last line. Each outcome is
+  // compared with the block before the choice is known.
+  logic same_line0;
+  logic same_line1;
+  logic same_line2;
+  logic same_plus0;
+  logic same_jump0;
+  logic same_plus1;
+  logic same_jump1;
+  logic same_plus2;
+  logic same_jump2;
+  logic fill_same;
+
+  assign same_line0 = line0[8:4] == fill_block;
+  assign same_line1 = line1[8:4] == fill_block;
+  assign same_line2 = line2[8:4] == fill_block;
+  assign same_plus0 = plus0[8:4] == fill_block;
+  assign same_jump0 = jump0[8:4] == fill_block;
+  assign same_plus1 = plus1[8:4] == fill_block;
+  assign same_jump1 = jump1[8:4] == fill_block;
+  assign same_plus2 = plus2_block == fill_block;
+  assign same_jump2 = jump2_block == fill_block;
+
+  always_comb begin
+    if (flush) begin
+      if (end_slot2)
+        fill_same = mark_last[2] ? same_jump2 : same_plus2;
+      else if (end_slot1)
+        fill_same = (slot_last[1] | mark_last[1]) ? same_jump1 : same_plus1;
+      else if (end_slot0)
+        fill_same = last0 ? same_jump0 : same_plus0;
+      else
+        fill_same = alone_last ? same_jump0 : same_line0;
+    end else begin
+      if (window[6])
+        fill_same = same_line2;
+      else if (window[5])
+        fill_same = same_line1;
+      else
+        fill_same = same_line0;
+    end
   end
 
   // A block start line that gets its first byte enters a new block,
-  // unless the byte is the sync packet of that block.
-  logic enter_line;
-  logic enter_second;
-  logic enter_second_plus;
+  // unless the byte is the sync packet of that block. Only lines past
+  // the write position are checked: when the write position is at the
+  // start of a block, that block has had no sync, so a chunk placed
+  // there opens with one.
+  logic enter1;
+  logic enter2;
 
-  assign enter_line        = (residue == 6'd0) & end_nonzero & (line[3:0] == 4'd0) & ~sync_place;
-  assign enter_second      = (residue <= 6'd32) & end_above_32 & (second[3:0] == 4'd0)
-                           & ~(sync_place & residue[5]);
-  assign enter_second_plus = end_above_64 & (second_plus[3:0] == 4'd0);
+  assign enter1 = ~residue[6] & ~residue[5] & (window > 8'd32) & (line1[3:0] == 4'd0);
+  assign enter2 = ~residue[6] & (window > 8'd64) & (line2[3:0] == 4'd0);
 
-  assign enter_write = enter_line | enter_second | enter_second_plus;
+  assign enter_write = enter1 | enter2;
+  assign enter_block = enter1 ? line1[8:4] : line2[8:4];
 
-  always_comb begin
-    if (enter_line)
-      enter_block = line[8:4];
-    else if (enter_second)
-      enter_block = second[8:4];
-    else
-      enter_block = second_plus[8:4];
-  end
-
-  assign sync_block  = fill_block;
-  assign sync_line   = fill_line[3:0];
+  assign sync_block = fill_block;
+  assign sync_line  = fill_line[3:0];
 
   // ================================================================
   // Outputs
   // ================================================================
 
-  assign base_clear   = ~(live & ~stopping & ~disable_now);
-  assign chunk_offset = residue;
-  assign line_emit    = emit;
-  assign line_index   = line;
-  assign line_last    = emit & ~mode_now & ((line[7:0] == 8'hFF) | close_first);
-  assign line_stop    = emit & (stop_pending | (stopping & ~two_lines));
-  assign ring_start   = start_now;
-  assign mode_held    = mode;
-
+  assign base_clear    = ~traced;
+  assign chunk_offset  = residue;
+  assign line_emit     = emit;
+  assign line_index    = line0;
+  assign line_last     = ~mode_now & (emit ? (last0 | (line0[7:0] == 8'hFF)) : alone_last);
+  assign line_stop     = emit ? (slot_stop[0] | mark_stop[0]) : alone_stop;
+  assign ring_start    = start_now;
+  assign mode_held     = mode;
   assign next_line     = line;
   assign writer_active = active;
-  assign stopped       = stopped_state;
 
   // ================================================================
   // Registers
   // ================================================================
 
-  logic active_next;
+  logic [1:0] slot_last_next;
+  logic [1:0] slot_stop_next;
 
-  assign active_next = live & ~stopping & ~disable_now;
+  assign slot_last_next[0] = emit ? (slot_last[1] | mark_last[1]) : last0;
+  assign slot_last_next[1] = mark_last[2];
+  assign slot_stop_next[0] = emit ? (slot_stop[1] | mark_stop[1]) : (slot_stop[0] | mark_stop[0]);
+  assign slot_stop_next[1] = mark_stop[2];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       active         <= 1'b0;
       mode           <= 1'b0;
-      stopped_state  <= 1'b0;
       enable_seen    <= 1'b0;
       start_pending  <= 1'b0;
       flush_pending  <= 1'b0;
       residue        <= '0;
       line           <= '0;
-      close_pending  <= 1'b0;
-      stop_pending   <= 1'b0;
+      slot_last      <= '0;
+      slot_stop      <= '0;
       synced         <= 1'b0;
       ts_pending     <= 1'b0;
       taken_previous <= (LANES+1)'(1);
     end else begin
-      active         <= active_next;
+      active         <= traced;
       mode           <= mode_now;
-      stopped_state  <= ~start_now & (stopped_state | line_stop);
       enable_seen    <= trace_enable;
       start_pending  <= trace_enable & ~start_now & (start_pending | ~enable_seen);
-      flush_pending  <= active_next & (flush_request | (flush_pending & ~flush));
+      flush_pending  <= traced & (flush_request | (flush_pending & ~flush));
       residue        <= residue_next;
-      line           <= emit ? after_first : line;
-      close_pending  <= closing & two_lines;
-      stop_pending   <= stopping & two_lines;
+      line           <= line_next;
+      slot_last      <= slot_last_next;
+      slot_stop      <= slot_stop_next;
       synced         <= fill_same & ((synced & ~start_now) | sync_place);
-      ts_pending     <= active_next & ((ts_now & ~stamp) | overflow);
+      ts_pending     <= traced & ((ts_now & ~stamp) | overflow);
       taken_previous <= take_count;
     end
   end
 
-  // window bound
+  // window bound, and marks only on lines that the residue holds
   always_ff @(posedge clk) begin
-    if (rst_n)
-      assert (residue <= 6'd48)
-        else $error("rtu_allocator: residue %0d above 48", residue);
+    if (rst_n) begin
+      assert (residue <= 7'd48 || residue == 7'd64)
+        else $error("rtu_allocator: residue %0d out of range", residue);
+      assert (!slot_last[1] && !slot_stop[1] || residue > 7'd32)
+        else $error("rtu_allocator: slot 1 marked with residue %0d", residue);
+      assert (!slot_last[0] && !slot_stop[0] || residue != 7'd0)
+        else $error("rtu_allocator: slot 0 marked with an empty residue");
+      assert (!synced || start_now || residue[4:0] != 5'd0 || fill_line[3:0] != 4'd0)
+        else $error("rtu_allocator: block of line %0d synced before its first byte", fill_line);
+    end
   end
 
 endmodule

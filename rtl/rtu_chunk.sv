@@ -26,9 +26,9 @@ module rtu_chunk
   input  logic [47:0]                   ts_value,
 
   // placement from S2
-  input  logic [5:0]                    chunk_offset_in,
+  input  logic [6:0]                    chunk_offset_in,
   input  logic                          line_emit_in,
-  input  logic [8:0]                    line_index_in,
+  input  logic [8:0]                    line_index_in,    // line pointer before the chunk
   input  logic                          line_last_in,
   input  logic                          line_stop_in,
   input  logic                          ring_start_in,
@@ -41,7 +41,7 @@ module rtu_chunk
   // to the back
   output logic [CHUNK_BYTES*8-1:0]      chunk_data,
   output logic [5:0]                    chunk_len,
-  output logic [5:0]                    chunk_offset,
+  output logic [6:0]                    chunk_offset,
   output logic                          line_emit,
   output logic [8:0]                    line_index,
   output logic                          line_last,
@@ -66,65 +66,56 @@ module rtu_chunk
   // Lanes load while valid. A lane that is not taken is left out by
   // its shift selects, so the data needs no mask. The two kind bits of
   // a lane's first byte are the constant of an instruction packet.
+  // Wide data is held inverted here, as in S2, because the flip-flops
+  // have only an inverting output.
   logic [LANE_BITS-1:0] lane [LANES];
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic                 lane_clock;
-    logic [LANE_BITS-1:2] bytes;
+    logic [LANE_BITS-1:2] bytes_low;
 
     rtu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (lane_valid[l] | ~rst_n),
+      .enable    (lane_valid[l]),
       .scan_en   (scan_en),
       .gated_clk (lane_clock)
     );
 
     always_ff @(posedge lane_clock) begin
-      if (!rst_n)
-        bytes <= '0;
-      else
-        bytes <= lane_bytes[l*LANE_BITS + 2 +: LANE_BITS - 2];
+      bytes_low <= ~lane_bytes[l*LANE_BITS + 2 +: LANE_BITS - 2];
     end
 
-    assign lane[l] = {bytes, PKT_INSTRUCTION};
+    assign lane[l] = {~bytes_low, PKT_INSTRUCTION};
   end
 
   // sync and timestamp payloads, loaded only when placed
   logic        sync_clock;
   logic        stamp_clock;
-  logic [47:0] sync_pc;
-  logic [47:0] sync_address;
+  logic [47:0] sync_pc_low;
+  logic [47:0] sync_address_low;
   logic [47:0] stamp_value;
 
   rtu_clock_gate u_sync_gate (
     .clk       (clk),
-    .enable    (sync_place | ~rst_n),
+    .enable    (sync_place),
     .scan_en   (scan_en),
     .gated_clk (sync_clock)
   );
 
   rtu_clock_gate u_stamp_gate (
     .clk       (clk),
-    .enable    (ts_place | ~rst_n),
+    .enable    (ts_place),
     .scan_en   (scan_en),
     .gated_clk (stamp_clock)
   );
 
   always_ff @(posedge sync_clock) begin
-    if (!rst_n) begin
-      sync_pc      <= '0;
-      sync_address <= '0;
-    end else begin
-      sync_pc      <= pc_base;
-      sync_address <= address_base;
-    end
+    sync_pc_low      <= ~pc_base;
+    sync_address_low <= ~address_base;
   end
 
   always_ff @(posedge stamp_clock) begin
-    if (!rst_n)
-      stamp_value <= '0;
-    else
-      stamp_value <= ts_value;
+    stamp_value <= ts_value;
   end
 
   // Shift selects are decoded before the registers, radix 4 and
@@ -148,16 +139,39 @@ module rtu_chunk
     end
   end
 
+  // Each select is held in eight registers, one for every six bytes
+  // of the chunk. A single register would drive some 380 mux inputs,
+  // and its buffer tree would sit at the head of the S3 path. The
+  // registers hold the selects active low, so that the inverting
+  // output of the flip-flop drives the muxes without an inverter. A
+  // copy that no byte of its six can use is unread and left out by
+  // synthesis.
+  localparam int COPIES = 8;
+  localparam int SPAN   = CHUNK_BYTES / COPIES;
+
+  logic [3:0]                   place_low_s3 [COPIES];
+  logic [(LANES-1)*SELECTS-1:0] select_low_s3 [COPIES];
+
+  always_ff @(posedge clk) begin
+    for (int c = 0; c < COPIES; c++) begin
+      if (!rst_n) begin
+        place_low_s3[c]  <= '1;
+        select_low_s3[c] <= '1;
+      end else begin
+        place_low_s3[c]  <= ~head_place;
+        select_low_s3[c] <= ~shift_select;
+      end
+    end
+  end
+
   // allocation and placement
-  logic [3:0]                    place_s3;
-  logic [(LANES-1)*SELECTS-1:0]  select_s3;
   logic                          sync_s3;
   logic                          stamp_s3;
   logic                          overflow_s3;
   logic [2:0]                    dropped_s3;
   logic [5:0]                    overflow_offset_s3;
   logic [5:0]                    chunk_len_s3;
-  logic [5:0]                    chunk_offset_s3;
+  logic [6:0]                    chunk_offset_s3;
   logic                          line_emit_s3;
   logic [8:0]                    line_index_s3;
   logic                          line_last_s3;
@@ -170,13 +184,10 @@ module rtu_chunk
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      place_s3           <= '0;
-      select_s3          <= '0;
       sync_s3            <= 1'b0;
       stamp_s3           <= 1'b0;
       overflow_s3        <= 1'b0;
       dropped_s3         <= '0;
-      overflow_offset_s3 <= '0;
       chunk_len_s3       <= '0;
       chunk_offset_s3    <= '0;
       line_emit_s3       <= 1'b0;
@@ -189,13 +200,10 @@ module rtu_chunk
       enter_write_s3     <= 1'b0;
       enter_block_s3     <= '0;
     end else begin
-      place_s3           <= head_place;
-      select_s3          <= shift_select;
       sync_s3            <= sync_place;
       stamp_s3           <= ts_place;
       overflow_s3        <= overflow;
       dropped_s3         <= dropped_in;
-      overflow_offset_s3 <= overflow_offset;
       chunk_len_s3       <= chunk_len_in;
       chunk_offset_s3    <= chunk_offset_in;
       line_emit_s3       <= line_emit_in;
@@ -210,28 +218,51 @@ module rtu_chunk
     end
   end
 
+  // read only with the overflow packet
+  always_ff @(posedge clk) begin
+    overflow_offset_s3 <= overflow_offset;
+  end
+
   // ================================================================
   // S3 assembly
   // ================================================================
 
   // lane 0 follows the sync and timestamp packets directly
   logic [CHUNK_BITS-1:0] placed [LANES];
+  logic [CHUNK_BITS-1:0] lane0_at [4];
+  logic [CHUNK_BITS-1:0] lane0_placed;
 
-  always_comb begin
-    placed[0] = ({CHUNK_BITS{place_s3[0]}} & CHUNK_BITS'(lane[0]))
-              | ({CHUNK_BITS{place_s3[1]}} & (CHUNK_BITS'(lane[0]) << (8 * TIMESTAMP_BYTES)))
-              | ({CHUNK_BITS{place_s3[2]}} & (CHUNK_BITS'(lane[0]) << (8 * SYNC_BYTES)))
-              | ({CHUNK_BITS{place_s3[3]}} & (CHUNK_BITS'(lane[0]) << (8 * (SYNC_BYTES + TIMESTAMP_BYTES))));
+  assign lane0_at[0] = CHUNK_BITS'(lane[0]);
+  assign lane0_at[1] = CHUNK_BITS'(lane[0]) << (8 * TIMESTAMP_BYTES);
+  assign lane0_at[2] = CHUNK_BITS'(lane[0]) << (8 * SYNC_BYTES);
+  assign lane0_at[3] = CHUNK_BITS'(lane[0]) << (8 * (SYNC_BYTES + TIMESTAMP_BYTES));
+
+  for (genvar b = 0; b < CHUNK_BYTES; b++) begin : g_lane0_byte
+    localparam int C = b / SPAN;
+
+    assign lane0_placed[8*b +: 8] = ({8{~place_low_s3[C][0]}} & lane0_at[0][8*b +: 8])
+                                  | ({8{~place_low_s3[C][1]}} & lane0_at[1][8*b +: 8])
+                                  | ({8{~place_low_s3[C][2]}} & lane0_at[2][8*b +: 8])
+                                  | ({8{~place_low_s3[C][3]}} & lane0_at[3][8*b +: 8]);
   end
 
+  assign placed[0] = lane0_placed;
+
   for (genvar l = 1; l < LANES; l++) begin : g_place
+    logic [COPIES*GROUPS*4-1:0] copy_select;
+
+    for (genvar c = 0; c < COPIES; c++) begin : g_copy_select
+      assign copy_select[c*GROUPS*4 +: GROUPS*4] = {1'b0, ~select_low_s3[c][(l-1)*SELECTS +: SELECTS]};
+    end
+
     rtu_byte_shifter #(
       .IN_BYTES  (LANE_BYTES),
       .OUT_BYTES (CHUNK_BYTES),
-      .GROUPS    (GROUPS)
+      .GROUPS    (GROUPS),
+      .COPIES    (COPIES)
     ) u_shifter (
       .data_in      (lane[l]),
-      .shift_select ({1'b0, select_s3[(l-1)*SELECTS +: SELECTS]}),
+      .shift_select (copy_select),
       .data_out     (placed[l])
     );
   end
@@ -241,7 +272,7 @@ module rtu_chunk
   logic [8*TIMESTAMP_BYTES-1:0] stamp_packet;
   logic [CHUNK_BITS-1:0]        head;
 
-  assign sync_packet  = {sync_address, sync_pc, HDR_SYNC};
+  assign sync_packet  = {~sync_address_low, ~sync_pc_low, HDR_SYNC};
   assign stamp_packet = {stamp_value, HDR_TIMESTAMP};
 
   always_comb begin
@@ -274,13 +305,15 @@ module rtu_chunk
   // Registers at the end of S3
   // ================================================================
 
-  // Chunk data is loaded while chunks arrive and once more to clear
-  // it. Bit 1 is 0 in every header that can open a chunk, so it has
-  // no register.
+  // Chunk data is held inverted, loaded while chunks arrive and once
+  // more to clear it. It has no reset: it loads during reset too, and
+  // from the second cycle of a reset the S3 selects are clear and the
+  // chunk is zero. Bit 1 is 0 in every header that can open a chunk,
+  // so it has no register.
   logic                  chunk_clock;
   logic                  chunk_loaded;
-  logic [CHUNK_BITS-1:2] chunk_high;
-  logic                  chunk_low;
+  logic [CHUNK_BITS-1:2] chunk_upper_low;
+  logic                  chunk_zero_low;
 
   rtu_clock_gate u_chunk_gate (
     .clk       (clk),
@@ -290,16 +323,11 @@ module rtu_chunk
   );
 
   always_ff @(posedge chunk_clock) begin
-    if (!rst_n) begin
-      chunk_high <= '0;
-      chunk_low  <= 1'b0;
-    end else begin
-      chunk_high <= chunk[CHUNK_BITS-1:2];
-      chunk_low  <= chunk[0];
-    end
+    chunk_upper_low <= ~chunk[CHUNK_BITS-1:2];
+    chunk_zero_low  <= ~chunk[0];
   end
 
-  assign chunk_data = {chunk_high, 1'b0, chunk_low};
+  assign chunk_data = {~chunk_upper_low, 1'b0, ~chunk_zero_low};
 
   // constant bits that have no register
   always_ff @(posedge clk) begin
@@ -339,7 +367,9 @@ module rtu_chunk
       chunk_len    <= chunk_len_s3;
       chunk_offset <= chunk_offset_s3;
       line_emit    <= line_emit_s3;
-      line_index   <= line_index_s3;
+      // Without a line, line_last and line_stop refer to the last line
+      // written, before the pointer. S3 decrements it, off the S2 loop.
+      line_index   <= line_emit_s3 ? line_index_s3 : line_index_s3 - 9'd1;
       line_last    <= line_last_s3;
       line_stop    <= line_stop_s3;
       ring_start   <= ring_start_s3;

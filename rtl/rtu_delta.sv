@@ -18,7 +18,6 @@ module rtu_delta
 
   // base left by the batches before those in S2
   input  logic [47:0]          base,
-  input  logic                 base_valid,
 
   // each lane against the nearest lower lane that carries the field
   output logic [LANES*3-1:0]   lower_length,
@@ -68,14 +67,10 @@ module rtu_delta
     );
   end
 
-  logic [2:0] base_length;
-
   rtu_delta_length u_base_length (
     .difference (first_value ^ base),
-    .length     (base_length)
+    .length     (candidate[LANES])
   );
-
-  assign candidate[LANES] = base_valid ? base_length : 3'd6;
 
   // Scenario j takes the highest lane below j of S2 that carries the
   // field, else the base register. The choice is one-hot and known

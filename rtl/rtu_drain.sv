@@ -9,17 +9,15 @@ module rtu_drain
   input  logic                      clk,
   input  logic                      rst_n,
 
-  // writer, S4 stage
-  input  logic                      line_emit,
-  input  logic [8:0]                line_index,
-  input  logic                      line_last,
-  input  logic                      line_stop,
+  // trace start, S4
   input  logic                      ring_start,
   input  logic                      ring_mode,
-  input  logic                      sync_write,
-  input  logic                      sync_half,
-  input  logic                      enter_write,
-  input  logic                      enter_half,
+
+  // ring writes that went ahead: halves in S4, lines in S5
+  input  logic [1:0]                half_write,
+  input  logic                      write_valid,
+  input  logic [8:0]                write_line,
+  input  logic                      write_close,
 
   input  logic [47:0]               ts_value,
 
@@ -41,7 +39,7 @@ module rtu_drain
   input  logic                      drain_grant,
 
   // status
-  output logic [4:0]                blocks_ready,
+  output logic [5:0]                blocks_ready,
   output logic [31:0]               lost_lines
 );
 
@@ -97,59 +95,30 @@ module rtu_drain
   // writer, one cycle behind S4
   // ----------------------------------------------------------------
 
-  // The drain follows the writer in the cycle of the ring write, from
-  // its own copy of the S4 signals, to keep it off their fan-out.
-  logic       writer_emit;
-  logic [8:0] writer_line;
-  logic       writer_last;
-  logic       writer_stop;
-  logic       writer_start;
-  logic       writer_mode;
-
   // A half that the writer writes, enters or marks drops its ready
   // blocks at once, so that no later read meets a write there and no
-  // header shows a side-table entry of newer data.
-  logic [1:0] half_drop;
-  logic [1:0] half_drop_before;
+  // header shows a side-table entry of newer data. A start drops both
+  // halves unless it is a stream start after a stream trace.
+  logic              mode_circular;
+  logic              start_drop;
+  logic [1:0]        half_drop;
+  logic [1:0]        half_drop_before;
+  logic [BLOCKS-1:0] drop_mask;
+
+  assign start_drop = ring_start & (ring_mode | mode_circular);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      writer_emit      <= 1'b0;
-      writer_line      <= '0;
-      writer_last      <= 1'b0;
-      writer_stop      <= 1'b0;
-      writer_start     <= 1'b0;
-      writer_mode      <= 1'b0;
+      mode_circular    <= 1'b0;
       half_drop        <= '0;
       half_drop_before <= '0;
     end else begin
-      writer_emit      <= line_emit;
-      writer_line      <= line_index;
-      writer_last      <= line_last;
-      writer_stop      <= line_stop;
-      writer_start     <= ring_start;
-      writer_mode      <= ring_mode;
-      for (int h = 0; h < 2; h++)
-        half_drop[h]   <= (line_emit   && line_index[8] == 1'(h))
-                       || (enter_write && enter_half    == 1'(h))
-                       || (sync_write  && sync_half     == 1'(h))
-                       || (ring_start  && ring_mode);
+      if (ring_start)
+        mode_circular  <= ring_mode;
+      half_drop        <= half_write | {2{start_drop}};
       half_drop_before <= half_drop;
     end
   end
-
-  logic              mode_circular;
-  logic              trace_circular;
-  logic [BLOCKS-1:0] drop_mask;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      mode_circular <= 1'b0;
-    else if (writer_start)
-      mode_circular <= writer_mode;
-  end
-
-  assign trace_circular = writer_start ? writer_mode : mode_circular;
 
   assign drop_mask = {{HALF_BLOCKS{half_drop[1]}}, {HALF_BLOCKS{half_drop[0]}}};
 
@@ -167,10 +136,14 @@ module rtu_drain
   logic              close_wrapped;
   logic [4:0]        close_first;
 
-  assign line_block    = writer_line[8:4];
-  assign range_begin   = writer_emit & (writer_start | ~range_open);
-  assign wrap_hit      = writer_emit & ~range_begin & (writer_line == 9'd0);
-  assign close         = writer_emit & (writer_last | writer_stop);
+  // Every trace ends with a close, which clears the wrapped state, so a
+  // start finds no open range and the first line of a trace begins
+  // one. A close without a line ends the open range at the last line
+  // written, and does nothing when no range is open.
+  assign line_block    = write_line[8:4];
+  assign range_begin   = write_valid & ~range_open;
+  assign wrap_hit      = write_valid & ~range_begin & (write_line == 9'd0);
+  assign close         = write_close & (write_valid | range_open);
   assign close_wrapped = ~range_begin & (range_wrapped | wrap_hit);
 
   // A circular range that has not wrapped starts at block 0, a stream
@@ -178,7 +151,7 @@ module rtu_drain
   always_comb begin
     if (close_wrapped)
       close_first = line_block + 5'd1;
-    else if (trace_circular)
+    else if (mode_circular)
       close_first = 5'd0;
     else if (range_begin)
       close_first = line_block;
@@ -187,20 +160,19 @@ module rtu_drain
   end
 
   always_ff @(posedge clk) begin
+    if (range_begin)
+      range_first <= line_block;
+  end
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       range_open    <= 1'b0;
-      range_first   <= '0;
       range_wrapped <= 1'b0;
     end else if (close) begin
       range_open    <= 1'b0;
       range_wrapped <= 1'b0;
     end else if (range_begin) begin
       range_open    <= 1'b1;
-      range_first   <= line_block;
-      range_wrapped <= 1'b0;
-    end else if (writer_start) begin
-      range_open    <= 1'b0;
-      range_wrapped <= 1'b0;
     end else if (wrap_hit) begin
       range_wrapped <= 1'b1;
     end
@@ -237,17 +209,16 @@ module rtu_drain
   logic [BLOCKS-1:0] range_added_mask;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      range_added       <= 1'b0;
-      range_added_all   <= 1'b0;
-      range_added_first <= '0;
-      range_added_last  <= '0;
-    end else begin
-      range_added       <= close;
-      range_added_all   <= close_wrapped;
-      range_added_first <= close_first;
-      range_added_last  <= line_block;
-    end
+    if (!rst_n)
+      range_added <= 1'b0;
+    else
+      range_added <= close;
+  end
+
+  always_ff @(posedge clk) begin
+    range_added_all   <= close_wrapped;
+    range_added_first <= close_first;
+    range_added_last  <= line_block;
   end
 
   assign from_first = {BLOCKS{1'b1}} << range_added_first;
@@ -289,20 +260,22 @@ module rtu_drain
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_valid    <= '0;
-      for (int h = 0; h < 2; h++) begin
-        part_block[h] <= '0;
-        part_last[h]  <= '0;
-      end
+      part_valid <= '0;
     end else begin
       for (int h = 0; h < 2; h++) begin
-        if (close && writer_line[8] == 1'(h)) begin
+        if (close && write_line[8] == 1'(h))
           part_valid[h] <= 1'b1;
-          part_block[h] <= writer_line[7:4];
-          part_last[h]  <= writer_line[3:0];
-        end else if (half_drop[h] || (offer_load && cand_block == {1'(h), part_block[h]})) begin
+        else if (half_drop[h] || (offer_load && cand_block == {1'(h), part_block[h]}))
           part_valid[h] <= 1'b0;
-        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int h = 0; h < 2; h++) begin
+      if (close && write_line[8] == 1'(h)) begin
+        part_block[h] <= write_line[7:4];
+        part_last[h]  <= write_line[3:0];
       end
     end
   end
@@ -315,13 +288,14 @@ module rtu_drain
   assign ready_ahead = ready & from_pointer;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      cand_block <= '0;
+    if (!rst_n)
       cand_valid <= 1'b0;
-    end else begin
-      cand_block <= (ready_ahead != '0) ? lowest_set(ready_ahead) : lowest_set(ready);
+    else
       cand_valid <= ready != '0;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    cand_block <= (ready_ahead != '0) ? lowest_set(ready_ahead) : lowest_set(ready);
   end
 
   // ----------------------------------------------------------------
@@ -350,21 +324,25 @@ module rtu_drain
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      offer_lines       <= '0;
-      offer_block       <= '0;
-      offer_sync_valid  <= 1'b0;
-      offer_sync_offset <= '0;
-      offer_abort       <= 1'b0;
+      offer_lines <= '0;
+      offer_block <= '0;
+      offer_abort <= 1'b0;
     end else if (offer_load) begin
-      offer_lines       <= cand_lines;
-      offer_block       <= cand_block;
+      offer_lines <= cand_lines;
+      offer_block <= cand_block;
+      offer_abort <= 1'b0;
+    end else if (header_grant) begin
+      offer_lines <= '0;
+    end else begin
+      offer_abort <= offer_abort | half_drop[offer_block[4]];
+    end
+  end
+
+  // An entry left invalid holds no defined offset.
+  always_ff @(posedge clk) begin
+    if (offer_load) begin
       offer_sync_valid  <= table_valid;
       offer_sync_offset <= table_valid ? table_offset : '0;
-      offer_abort       <= 1'b0;
-    end else if (header_grant) begin
-      offer_lines       <= '0;
-    end else begin
-      offer_abort       <= offer_abort | half_drop[offer_block[4]];
     end
   end
 
@@ -392,19 +370,27 @@ module rtu_drain
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      burst_idle        <= 1'b1;
-      burst_left        <= '0;
-      burst_line        <= '0;
-      burst_block       <= '0;
-      burst_lines       <= '0;
-      burst_circular    <= 1'b0;
-      burst_sync_valid  <= 1'b0;
-      burst_sync_offset <= '0;
-      burst_ts          <= '0;
-      burst_abort       <= 1'b0;
+      burst_idle  <= 1'b1;
+      burst_left  <= '0;
+      burst_abort <= 1'b0;
     end else if (header_grant) begin
-      burst_idle        <= 1'b0;
-      burst_left        <= offer_lines;
+      burst_idle  <= 1'b0;
+      burst_left  <= offer_lines;
+      burst_abort <= offer_abort | half_drop[offer_block[4]];
+    end else begin
+      if (line_grant) begin
+        burst_idle <= burst_left == 5'd1;
+        burst_left <= burst_left - 5'd1;
+      end
+      burst_abort  <= burst_abort | half_drop[burst_block[4]];
+    end
+  end
+
+  // The burst fields follow the offer while no burst runs, so the
+  // first grant, which arrives late in the cycle, drives few loads.
+  // The header beat reads them two cycles after that grant.
+  always_ff @(posedge clk) begin
+    if (burst_idle) begin
       burst_line        <= '0;
       burst_block       <= offer_block;
       burst_lines       <= offer_lines;
@@ -412,14 +398,8 @@ module rtu_drain
       burst_sync_valid  <= offer_sync_valid;
       burst_sync_offset <= offer_sync_offset;
       burst_ts          <= ts_value;
-      burst_abort       <= offer_abort | half_drop[offer_block[4]];
-    end else begin
-      if (line_grant) begin
-        burst_idle      <= burst_left == 5'd1;
-        burst_left      <= burst_left - 5'd1;
-        burst_line      <= burst_line + 4'd1;
-      end
-      burst_abort       <= burst_abort | half_drop[burst_block[4]];
+    end else if (line_grant) begin
+      burst_line        <= burst_line + 4'd1;
     end
   end
 
@@ -439,16 +419,18 @@ module rtu_drain
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      beat_header  <= 1'b0;
-      beat_line    <= 1'b0;
-      beat_last    <= 1'b0;
-      beat_address <= '0;
+      beat_header <= 1'b0;
+      beat_line   <= 1'b0;
+      beat_last   <= 1'b0;
     end else begin
-      beat_header  <= header_grant;
-      beat_line    <= line_grant;
-      beat_last    <= line_grant & (burst_left == 5'd1);
-      beat_address <= {burst_block, burst_line};
+      beat_header <= header_grant;
+      beat_line   <= line_grant;
+      beat_last   <= line_grant & (burst_left == 5'd1);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    beat_address <= {burst_block, burst_line};
   end
 
   // A write to the burst's half in this cycle has not reached
@@ -474,6 +456,25 @@ module rtu_drain
     end
   end
 
+  // First pad line of the burst, for the next header. A pad line in
+  // the cycle of that header already belongs to the new burst.
+  logic       cut_seen;
+  logic [3:0] cut_line;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      cut_seen <= 1'b0;
+    else if (pad_line)
+      cut_seen <= 1'b1;
+    else if (out_header)
+      cut_seen <= 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (pad_line && (!cut_seen || out_header))
+      cut_line <= beat_address[3:0];
+  end
+
   // header beat
   logic [LINE_BYTES*8-1:0] header_word;
 
@@ -484,21 +485,26 @@ module rtu_drain
     header_word[14]      = burst_circular;
     header_word[15]      = burst_sync_valid;
     header_word[24:16]   = burst_sync_offset;
+    header_word[25]      = cut_seen;
+    header_word[29:26]   = cut_seen ? cut_line : 4'd0;
     header_word[47:32]   = burst_lost;
     header_word[95:48]   = burst_ts;
     header_word[255:248] = 8'hA5;
   end
 
+  // Pad lines leave as zero, so the data is masked by the beat kind.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drain_valid <= 1'b0;
       drain_last  <= 1'b0;
-      drain_data  <= '0;
     end else begin
       drain_valid <= out_valid;
       drain_last  <= out_last;
-      drain_data  <= ({LINE_BYTES*8{out_header}} & header_word) | ({LINE_BYTES*8{out_read}} & read_data);
     end
+  end
+
+  always_ff @(posedge clk) begin
+    drain_data <= ({LINE_BYTES*8{out_header}} & header_word) | ({LINE_BYTES*8{out_read}} & read_data);
   end
 
   // ----------------------------------------------------------------
@@ -546,24 +552,28 @@ module rtu_drain
     if (!rst_n) begin
       pad_counted       <= 1'b0;
       lost_since_header <= '0;
-      burst_lost        <= '0;
       lost_lines        <= '0;
     end else begin
       pad_counted       <= pad_line;
       lost_since_header <= beat_header ? '0 : lost_header_next;
-      if (beat_header)
-        burst_lost      <= lost_header_next;
       lost_lines        <= lost_total_sum[32] ? '1 : lost_total_sum[31:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
+    if (beat_header)
+      burst_lost <= lost_header_next;
   end
 
   // ----------------------------------------------------------------
   // status
   // ----------------------------------------------------------------
 
+  // The block on offer counts until its first grant, unless the writer
+  // has taken it. A loaded block has left the ready set, so the sum
+  // never passes 32.
   logic [5:0] ready_count;
   logic       offer_counted;
-  logic [5:0] status_count;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -571,18 +581,21 @@ module rtu_drain
       offer_counted <= 1'b0;
     end else begin
       ready_count   <= count_set(ready);
-      offer_counted <= offer_valid;
+      offer_counted <= offer_valid & ~offer_abort;
     end
   end
 
-  assign status_count = ready_count + 6'(offer_counted);
-  assign blocks_ready = status_count[5] ? 5'd31 : status_count[4:0];
+  assign blocks_ready = ready_count + 6'(offer_counted);
 
-  // The funnel grants a new burst only while drain_lines is nonzero.
+  // The funnel grants a new burst only while drain_lines is nonzero,
+  // and the last close of a trace is at the latest in its start cycle.
   always_ff @(posedge clk) begin
-    if (rst_n)
+    if (rst_n) begin
       assert (!(header_grant && !offer_valid))
         else $error("rtu_drain: first grant of a burst without an offer");
+      assert (!(ring_start && range_open && !close))
+        else $error("rtu_drain: trace start with an open range");
+    end
   end
 
 endmodule

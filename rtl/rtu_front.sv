@@ -35,7 +35,7 @@ module rtu_front
   // to the back
   output logic [CHUNK_BYTES*8-1:0]      chunk_data,
   output logic [5:0]                    chunk_len,
-  output logic [5:0]                    chunk_offset,
+  output logic [6:0]                    chunk_offset,
   output logic                          line_emit,
   output logic [8:0]                    line_index,
   output logic                          line_last,
@@ -51,8 +51,7 @@ module rtu_front
 
   // status
   output logic [8:0]                    next_line,
-  output logic                          writer_active,
-  output logic                          stopped
+  output logic                          writer_active
 );
 
   localparam int SCENARIOS = LANES + 1;
@@ -72,17 +71,14 @@ module rtu_front
 
     rtu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (rec_valid[l] | ~rst_n),
+      .enable    (rec_valid[l]),
       .scan_en   (scan_en),
       .gated_clk (record_clock)
     );
 
     // holds the last valid record while the lane is idle
     always_ff @(posedge record_clock) begin
-      if (!rst_n)
-        record <= '0;
-      else
-        record <= rec_data[l*RECORD_BITS +: RECORD_BITS];
+      record <= rec_data[l*RECORD_BITS +: RECORD_BITS];
     end
 
     assign s0_record[l] = record;
@@ -116,16 +112,19 @@ module rtu_front
       s0_store         <= '0;
       s0_pc_later      <= '0;
       s0_address_later <= '0;
-      s0_ts            <= '0;
       s0_ts_sync       <= 1'b0;
     end else begin
       s0_valid         <= rec_valid;
       s0_store         <= rec_store;
       s0_pc_later      <= rec_pc_first;
       s0_address_later <= rec_address_first;
-      s0_ts            <= ts_value;
       s0_ts_sync       <= ts_sync;
     end
+  end
+
+  // the timestamp is read only with a timestamp packet
+  always_ff @(posedge clk) begin
+    s0_ts <= ts_value;
   end
 
   assign s0_pc_first      = {s0_pc_later, s0_valid[0]};
@@ -163,9 +162,7 @@ module rtu_front
   logic [LANES-1:0]       s2_valid;
   logic [RECORD_BITS-1:0] s2_record [LANES];
   logic [47:0]            pc_base;
-  logic                   pc_base_valid;
   logic [47:0]            address_base;
-  logic                   address_base_valid;
 
   logic [LANES-1:0]   s0_event;
   logic [LANES-1:0]   s0_register;
@@ -180,7 +177,7 @@ module rtu_front
     assign s0_register[l]      = s0_record[l][RW_VALID_BIT];
     assign s0_pc[48*l +: 48]      = s0_record[l][PC_LSB +: 48];
     assign s0_address[48*l +: 48] = s0_record[l][ST_ADDR_LSB +: 48];
-    assign s2_store[l]         = |s2_record[l][ST_BE_LSB +: 8];
+    assign s2_store[l]         = s2_valid[l] & |s2_record[l][ST_BE_LSB +: 8];
     assign s2_pc[48*l +: 48]      = s2_record[l][PC_LSB +: 48];
     assign s2_address[48*l +: 48] = s2_record[l][ST_ADDR_LSB +: 48];
   end
@@ -197,12 +194,10 @@ module rtu_front
     .previous_value   (s2_pc),
     .previous_present (s2_valid),
     .base             (pc_base),
-    .base_valid       (pc_base_valid),
     .lower_length     (s1_pc_lower_length),
     .first_length     (s1_pc_first_length)
   );
 
-  // S2 lanes hold zero when invalid, so s2_store needs no valid
   rtu_delta u_address_delta (
     .value            (s0_address),
     .present          (s0_store[LANES-2:1]),
@@ -210,7 +205,6 @@ module rtu_front
     .previous_value   (s2_address),
     .previous_present (s2_store),
     .base             (address_base),
-    .base_valid       (address_base_valid),
     .lower_length     (s1_address_lower_length),
     .first_length     (s1_address_first_length)
   );
@@ -251,31 +245,29 @@ module rtu_front
     end
   end
 
-  // Invalid lanes load zero once, so S2 reads no stale record.
+  // S2 keeps the last valid record of an idle lane, and every use of
+  // it is qualified by s2_valid. The record is held inverted: the
+  // flip-flops of the library have only an inverting output, so the
+  // copy from S0 and the reads in S2 need no inverters.
   for (genvar l = 0; l < LANES; l++) begin : g_s2_lane
     logic                   record_clock;
-    logic [RECORD_BITS-1:0] record;
+    logic [RECORD_BITS-1:0] record_low;
 
     rtu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (s0_valid[l] | s2_valid[l] | ~rst_n),
+      .enable    (s0_valid[l]),
       .scan_en   (scan_en),
       .gated_clk (record_clock)
     );
 
     always_ff @(posedge record_clock) begin
-      if (!rst_n)
-        record <= '0;
-      else if (!s0_valid[l])
-        record <= '0;
-      else
-        record <= s0_record[l];
+      record_low <= ~s0_record[l];
     end
 
-    assign s2_record[l] = record;
+    assign s2_record[l] = ~record_low;
   end
 
-  logic [47:0]                  s2_ts;
+  logic [47:0]                  s2_ts_low;
   logic                         s2_ts_sync;
   logic [COMPARATORS-1:0]       s2_hit;
   logic [(LANES-1)*3-1:0]       s2_pc_lower_length;
@@ -288,30 +280,29 @@ module rtu_front
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      s2_valid                <= '0;
-      s2_ts                   <= '0;
-      s2_ts_sync              <= 1'b0;
-      s2_hit                  <= '0;
-      s2_pc_lower_length      <= '0;
-      s2_pc_first             <= '0;
-      s2_pc_first_length      <= '0;
-      s2_address_lower_length <= '0;
-      s2_address_first        <= '0;
-      s2_address_first_length <= '0;
-      s2_prefix_sums          <= '0;
+      s2_valid         <= '0;
+      s2_ts_sync       <= 1'b0;
+      s2_hit           <= '0;
+      s2_pc_first      <= '0;
+      s2_address_first <= '0;
     end else begin
-      s2_valid                <= s0_valid;
-      s2_ts                   <= s0_ts;
-      s2_ts_sync              <= s0_ts_sync;
-      s2_hit                  <= s1_hit;
-      s2_pc_lower_length      <= s1_pc_lower_length[LANES*3-1:3];
-      s2_pc_first             <= s0_pc_first[LANES-1:1];
-      s2_pc_first_length      <= pc_first_next;
-      s2_address_lower_length <= s1_address_lower_length[LANES*3-1:3];
-      s2_address_first        <= s0_address_first[LANES-1:1];
-      s2_address_first_length <= address_first_next;
-      s2_prefix_sums          <= s1_prefix_sums;
+      s2_valid         <= s0_valid;
+      s2_ts_sync       <= s0_ts_sync;
+      s2_hit           <= s1_hit;
+      s2_pc_first      <= s0_pc_first[LANES-1:1];
+      s2_address_first <= s0_address_first[LANES-1:1];
     end
+  end
+
+  // Pipeline data, read only for valid lanes or an active writer. The
+  // timestamp is held inverted, as the records are.
+  always_ff @(posedge clk) begin
+    s2_ts_low               <= ~s0_ts;
+    s2_pc_lower_length      <= s1_pc_lower_length[LANES*3-1:3];
+    s2_pc_first_length      <= pc_first_next;
+    s2_address_lower_length <= s1_address_lower_length[LANES*3-1:3];
+    s2_address_first_length <= address_first_next;
+    s2_prefix_sums          <= s1_prefix_sums;
   end
 
   // ================================================================
@@ -338,7 +329,7 @@ module rtu_front
   logic [5:0]             s2_chunk_len;
   logic [(LANES-1)*6-1:0] lane_offset;
   logic [5:0]             overflow_offset;
-  logic [5:0]             s2_chunk_offset;
+  logic [6:0]             s2_chunk_offset;
   logic                   s2_line_emit;
   logic [8:0]             s2_line_index;
   logic                   s2_line_last;
@@ -383,8 +374,7 @@ module rtu_front
     .enter_write     (s2_enter_write),
     .enter_block     (s2_enter_block),
     .next_line       (next_line),
-    .writer_active   (writer_active),
-    .stopped         (stopped)
+    .writer_active   (writer_active)
   );
 
   // ================================================================
@@ -444,8 +434,8 @@ module rtu_front
   // S2: base registers
   // ================================================================
 
-  // The highest lane taken becomes the base; an idle writer clears
-  // both, so that a trace start finds them invalid.
+  // The highest lane taken becomes the base. While the writer is idle
+  // no lane is taken and the bases load 0, so a trace starts from 0.
   logic [LANES-1:0] pc_source;
   logic [LANES-1:0] address_source;
   logic [47:0]      pc_next;
@@ -471,42 +461,30 @@ module rtu_front
 
   rtu_clock_gate u_pc_base_gate (
     .clk       (clk),
-    .enable    ((base_clear & pc_base_valid) | |pc_source | ~rst_n),
+    .enable    (base_clear | |pc_source | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (pc_base_clock)
   );
 
   rtu_clock_gate u_address_base_gate (
     .clk       (clk),
-    .enable    ((base_clear & address_base_valid) | |address_source | ~rst_n),
+    .enable    (base_clear | |address_source | ~rst_n),
     .scan_en   (scan_en),
     .gated_clk (address_base_clock)
   );
 
   always_ff @(posedge pc_base_clock) begin
-    if (!rst_n) begin
-      pc_base       <= '0;
-      pc_base_valid <= 1'b0;
-    end else if (base_clear) begin
-      pc_base       <= '0;
-      pc_base_valid <= 1'b0;
-    end else begin
-      pc_base       <= pc_next;
-      pc_base_valid <= 1'b1;
-    end
+    if (!rst_n)
+      pc_base <= '0;
+    else
+      pc_base <= pc_next;
   end
 
   always_ff @(posedge address_base_clock) begin
-    if (!rst_n) begin
-      address_base       <= '0;
-      address_base_valid <= 1'b0;
-    end else if (base_clear) begin
-      address_base       <= '0;
-      address_base_valid <= 1'b0;
-    end else begin
-      address_base       <= address_next;
-      address_base_valid <= 1'b1;
-    end
+    if (!rst_n)
+      address_base <= '0;
+    else
+      address_base <= address_next;
   end
 
   // ================================================================
@@ -529,7 +507,7 @@ module rtu_front
     .chunk_len_in    (s2_chunk_len),
     .pc_base         (pc_base),
     .address_base    (address_base),
-    .ts_value        (s2_ts),
+    .ts_value        (~s2_ts_low),
     .chunk_offset_in (s2_chunk_offset),
     .line_emit_in    (s2_line_emit),
     .line_index_in   (s2_line_index),

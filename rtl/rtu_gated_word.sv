@@ -4,7 +4,8 @@
 // ------------------------------------------------------------------
 
 module rtu_gated_word #(
-  parameter int WIDTH = 32
+  parameter int WIDTH       = 32,
+  parameter int RESET_WIDTH = WIDTH
 ) (
   input  logic             clk,
   input  logic             rst_n,
@@ -24,11 +25,18 @@ module rtu_gated_word #(
     .gated_clk (gated_clk)
   );
 
+  // upper RESET_WIDTH bits take the reset, the rest are data
   always_ff @(posedge gated_clk) begin
     if (!rst_n)
-      value <= '0;
+      value[WIDTH-1 -: RESET_WIDTH] <= '0;
     else
-      value <= write_data;
+      value[WIDTH-1 -: RESET_WIDTH] <= write_data[WIDTH-1 -: RESET_WIDTH];
+  end
+
+  if (RESET_WIDTH < WIDTH) begin : g_data
+    always_ff @(posedge gated_clk) begin
+      value[WIDTH-RESET_WIDTH-1:0] <= write_data[WIDTH-RESET_WIDTH-1:0];
+    end
   end
 
 endmodule

@@ -11,9 +11,8 @@ module rtu_merge
 
   input  logic [CHUNK_BYTES*8-1:0]     chunk_data,
   input  logic [5:0]                   chunk_len,
-  input  logic [5:0]                   chunk_offset,
+  input  logic [6:0]                   chunk_offset,
   input  logic                         line_emit,
-  input  logic                         ring_start,
 
   output logic [LINE_BYTES*8-1:0]      line_data
 );
@@ -22,24 +21,33 @@ module rtu_merge
 
   logic [RESIDUE_BYTES*8-1:0] residue;
   logic [RESIDUE_BYTES*8-1:0] residue_next;
-  logic [RESIDUE_BYTES*8-1:0] residue_kept;
   logic [WINDOW_BYTES*8-1:0]  window;
 
-  // byte shift of the chunk, one stage per offset bit
-  logic [WINDOW_BYTES*8-1:0]  shift_stage [7];
+  // byte shift of the chunk, one stage per offset bit up to 16
+  logic [WINDOW_BYTES*8-1:0]  shift_stage [6];
+  logic [WINDOW_BYTES*8-1:0]  placed;
+  logic                       place_low;
 
   assign shift_stage[0] = {{(WINDOW_BYTES-CHUNK_BYTES)*8{1'b0}}, chunk_data};
 
-  for (genvar s = 0; s < 6; s++) begin : g_shift
+  for (genvar s = 0; s < 5; s++) begin : g_shift
     assign shift_stage[s+1] = chunk_offset[s] ? shift_stage[s] << (8 << s) : shift_stage[s];
   end
 
+  // An offset of 64 has its low bits at zero, so 32 and 64 share the
+  // last stage as one three-way select.
+  assign place_low = ~chunk_offset[5] & ~chunk_offset[6];
+  assign placed    = ({WINDOW_BYTES*8{place_low}}       & shift_stage[5])
+                   | ({WINDOW_BYTES*8{chunk_offset[5]}} & (shift_stage[5] << (LINE_BYTES*8)))
+                   | ({WINDOW_BYTES*8{chunk_offset[6]}} & (shift_stage[5] << (2*LINE_BYTES*8)));
+
   // window
-  assign residue_kept = ring_start ? '0 : residue;
-  assign window       = {{LINE_BYTES*8{1'b0}}, residue_kept} | shift_stage[6];
+  assign window       = {{LINE_BYTES*8{1'b0}}, residue} | placed;
   assign line_data    = window[LINE_BYTES*8-1:0];
   assign residue_next = line_emit ? window[WINDOW_BYTES*8-1:LINE_BYTES*8] : window[RESIDUE_BYTES*8-1:0];
 
+  // The residue is reset, because the window takes it whole and no
+  // valid bit qualifies it.
   always_ff @(posedge clk) begin
     if (!rst_n)
       residue <= '0;
@@ -47,11 +55,14 @@ module rtu_merge
       residue <= residue_next;
   end
 
-  // The OR above relies on zero bytes past the chunk and past the residue.
+  // The OR above relies on zero bytes past the chunk and past the
+  // residue. An offset of 64 follows a flush, whose padding is zero.
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (7'(chunk_offset) + 7'(chunk_len) <= 7'(WINDOW_BYTES))
+      assert (8'(chunk_offset) + 8'(chunk_len) <= 8'(WINDOW_BYTES))
         else $error("rtu_merge: chunk passes the end of the window");
+      assert (chunk_offset <= 7'd64)
+        else $error("rtu_merge: offset %0d above 64", chunk_offset);
       assert ((chunk_data >> {chunk_len, 3'b000}) == '0)
         else $error("rtu_merge: chunk bytes past its length are not zero");
     end

@@ -10,10 +10,20 @@ module rtu_ring
   input  logic                      rst_n,
   input  logic                      scan_en,
 
-  // line from S4
+  // writer, S4
   input  logic                      line_emit,
   input  logic [8:0]                line_index,
   input  logic [LINE_BYTES*8-1:0]   line_data,
+  input  logic                      line_last,
+  input  logic                      line_stop,
+  input  logic                      ring_start,
+
+  // ring writes that went ahead, to the drain
+  output logic [1:0]                half_write,
+  output logic                      write_valid,
+  output logic [8:0]                write_line,
+  output logic                      write_close,
+  output logic                      stopped,
 
   // drain read, data one cycle later
   input  logic                      read_en,
@@ -32,23 +42,36 @@ module rtu_ring
 );
 
   // ----------------------------------------------------------------
-  // S5 line register
+  // write enables and S5 line register
   // ----------------------------------------------------------------
 
-  logic                    write_valid;
-  logic [8:0]              write_line;
+  logic                    table_sync;
+  logic                    table_enter;
   logic [LINE_BYTES*8-1:0] write_data;
 
+  rtu_write_enable u_write_enable (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .line_emit   (line_emit),
+    .line_index  (line_index),
+    .line_last   (line_last),
+    .line_stop   (line_stop),
+    .ring_start  (ring_start),
+    .sync_write  (sync_write),
+    .sync_half   (sync_block[4]),
+    .enter_write (enter_write),
+    .enter_half  (enter_block[4]),
+    .table_sync  (table_sync),
+    .table_enter (table_enter),
+    .half_write  (half_write),
+    .write_valid (write_valid),
+    .write_line  (write_line),
+    .write_close (write_close),
+    .stopped     (stopped)
+  );
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_valid <= 1'b0;
-      write_line  <= '0;
-      write_data  <= '0;
-    end else begin
-      write_valid <= line_emit;
-      write_line  <= line_index;
-      write_data  <= line_data;
-    end
+    write_data <= line_data;
   end
 
   // ----------------------------------------------------------------
@@ -83,9 +106,7 @@ module rtu_ring
 
   // read multiplexer
   always_ff @(posedge clk) begin
-    if (!rst_n)
-      read_half <= 1'b0;
-    else if (read_en)
+    if (read_en)
       read_half <= read_line[8];
   end
 
@@ -95,8 +116,9 @@ module rtu_ring
   // side table
   // ----------------------------------------------------------------
 
-  // Each entry is written on its own gated clock. A sync packet placed
-  // in the cycle in which its block is entered leaves the entry valid.
+  // Each entry is written on its own gated clock, and only its valid
+  // bit is reset. A sync packet placed in the cycle in which its block
+  // is entered leaves the entry valid.
   logic [BLOCKS-1:0] entry_valid;
   logic [8:0]        entry_offset [BLOCKS];
 
@@ -104,10 +126,10 @@ module rtu_ring
     logic sync_hit;
     logic enter_hit;
 
-    assign sync_hit  = sync_write && sync_block == 5'(b);
-    assign enter_hit = enter_write && enter_block == 5'(b);
+    assign sync_hit  = table_sync && sync_block == 5'(b);
+    assign enter_hit = table_enter && enter_block == 5'(b);
 
-    rtu_gated_word #(.WIDTH(10)) u_entry (
+    rtu_gated_word #(.WIDTH(10), .RESET_WIDTH(1)) u_entry (
       .clk        (clk),
       .rst_n      (rst_n),
       .scan_en    (scan_en),

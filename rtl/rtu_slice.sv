@@ -88,7 +88,7 @@ module rtu_slice
 
   logic [CHUNK_BYTES*8-1:0]      chunk_data;
   logic [5:0]                    chunk_len;
-  logic [5:0]                    chunk_offset;
+  logic [6:0]                    chunk_offset;
   logic                          line_emit;
   logic [8:0]                    line_index;
   logic                          line_last;
@@ -103,7 +103,6 @@ module rtu_slice
   logic [2:0]                    dropped;
   logic [8:0]                    next_line;
   logic                          writer_active;
-  logic                          stopped;
 
   rtu_front u_front (
     .clk           (clk_trace),
@@ -139,8 +138,7 @@ module rtu_slice
     .enter_block   (enter_block),
     .dropped       (dropped),
     .next_line     (next_line),
-    .writer_active (writer_active),
-    .stopped       (stopped)
+    .writer_active (writer_active)
   );
 
   // ----------------------------------------------------------------
@@ -156,14 +154,18 @@ module rtu_slice
     .chunk_len    (chunk_len),
     .chunk_offset (chunk_offset),
     .line_emit    (line_emit),
-    .ring_start   (ring_start),
     .line_data    (line_data)
   );
 
   // ----------------------------------------------------------------
-  // ring, S5
+  // ring, write enables and stop, S5
   // ----------------------------------------------------------------
 
+  logic [1:0]              half_write;
+  logic                    write_valid;
+  logic [8:0]              write_line;
+  logic                    write_close;
+  logic                    stopped;
   logic                    read_en;
   logic [8:0]              read_line;
   logic [LINE_BYTES*8-1:0] read_data;
@@ -178,6 +180,14 @@ module rtu_slice
     .line_emit    (line_emit),
     .line_index   (line_index),
     .line_data    (line_data),
+    .line_last    (line_last),
+    .line_stop    (line_stop),
+    .ring_start   (ring_start),
+    .half_write   (half_write),
+    .write_valid  (write_valid),
+    .write_line   (write_line),
+    .write_close  (write_close),
+    .stopped      (stopped),
     .read_en      (read_en),
     .read_line    (read_line),
     .read_data    (read_data),
@@ -195,22 +205,18 @@ module rtu_slice
   // drain
   // ----------------------------------------------------------------
 
-  logic [4:0]  blocks_ready;
+  logic [5:0]  blocks_ready;
   logic [31:0] lost_lines;
 
   rtu_drain u_drain (
     .clk          (clk_trace),
     .rst_n        (rst_q),
-    .line_emit    (line_emit),
-    .line_index   (line_index),
-    .line_last    (line_last),
-    .line_stop    (line_stop),
     .ring_start   (ring_start),
     .ring_mode    (ring_mode),
-    .sync_write   (sync_write),
-    .sync_half    (sync_block[4]),
-    .enter_write  (enter_write),
-    .enter_half   (enter_block[4]),
+    .half_write   (half_write),
+    .write_valid  (write_valid),
+    .write_line   (write_line),
+    .write_close  (write_close),
     .ts_value     (ts_value),
     .table_block  (table_block),
     .table_valid  (table_valid),
@@ -253,11 +259,8 @@ module rtu_slice
     .next_line     (next_line),
     .writer_active (writer_active),
     .stopped       (stopped),
+    .stop_line     (write_line),
     .blocks_ready  (blocks_ready),
-    .line_emit     (line_emit),
-    .line_stop     (line_stop),
-    .line_index    (line_index),
-    .ring_start    (ring_start),
     .dropped       (dropped),
     .lost_lines    (lost_lines)
   );

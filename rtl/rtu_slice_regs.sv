@@ -35,11 +35,8 @@ module rtu_slice_regs
   input  logic [8:0]                next_line,
   input  logic                      writer_active,
   input  logic                      stopped,
-  input  logic [4:0]                blocks_ready,
-  input  logic                      line_emit,
-  input  logic                      line_stop,
-  input  logic [8:0]                line_index,
-  input  logic                      ring_start,
+  input  logic [8:0]                stop_line,
+  input  logic [5:0]                blocks_ready,
   input  logic [2:0]                dropped,
   input  logic [31:0]               lost_lines
 );
@@ -63,17 +60,16 @@ module rtu_slice_regs
   logic        read;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       request_valid <= 1'b0;
-      request_write <= 1'b0;
-      request_addr  <= '0;
-      request_data  <= '0;
-    end else begin
+    else
       request_valid <= reg_valid;
-      request_write <= reg_write;
-      request_addr  <= reg_addr;
-      request_data  <= reg_wdata;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    request_write <= reg_write;
+    request_addr  <= reg_addr;
+    request_data  <= reg_wdata;
   end
 
   assign write = request_valid & request_write;
@@ -102,25 +98,11 @@ module rtu_slice_regs
   end
 
   // ----------------------------------------------------------------
-  // STOP and DROPPED
+  // DROPPED
   // ----------------------------------------------------------------
 
-  logic        stop_valid;
-  logic [8:0]  stop_line;
   logic [31:0] dropped_records;
   logic [32:0] dropped_sum;
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      stop_valid <= 1'b0;
-      stop_line  <= '0;
-    end else if (line_emit && line_stop) begin
-      stop_valid <= 1'b1;
-      stop_line  <= line_index;
-    end else if (ring_start) begin
-      stop_valid <= 1'b0;
-    end
-  end
 
   assign dropped_sum = 33'(dropped_records) + 33'(dropped);
 
@@ -182,14 +164,15 @@ module rtu_slice_regs
   // read
   // ----------------------------------------------------------------
 
-  // Unmapped addresses and CAPTURE read 0.
+  // Unmapped addresses and CAPTURE read 0. STOP reads 0 until the
+  // ring stops, since its line register follows every write before.
   logic [31:0] read_value;
 
   always_comb begin
     read_value = '0;
     read_value |= {32{request_addr == ADDR_CTRL}}    & {30'd0, trace_mode, trace_enable};
-    read_value |= {32{request_addr == ADDR_STATUS}}  & {11'd0, blocks_ready, 5'd0, stopped, writer_active, next_line};
-    read_value |= {32{request_addr == ADDR_STOP}}    & {stop_valid, 22'd0, stop_line};
+    read_value |= {32{request_addr == ADDR_STATUS}}  & {10'd0, blocks_ready, 5'd0, stopped, writer_active, next_line};
+    read_value |= {32{request_addr == ADDR_STOP && stopped}} & {1'b1, 22'd0, stop_line};
     read_value |= {32{request_addr == ADDR_DROPPED}} & dropped_records;
     read_value |= {32{request_addr == ADDR_LOST}}    & lost_lines;
     for (int k = 0; k < COMPARATORS; k++)
@@ -197,14 +180,16 @@ module rtu_slice_regs
         read_value |= {32{request_addr == ADDR_CMP + 8'(8 * k + w)}} & cmp_word[k][w];
   end
 
+  // The top takes reg_rdata only with reg_rvalid.
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       reg_rvalid <= 1'b0;
-      reg_rdata  <= '0;
-    end else begin
+    else
       reg_rvalid <= read;
-      reg_rdata  <= read ? read_value : '0;
-    end
+  end
+
+  always_ff @(posedge clk) begin
+    reg_rdata <= read_value;
   end
 
 endmodule

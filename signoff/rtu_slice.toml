@@ -21,6 +21,45 @@ sdc  = ["constraints/rtu_slice_func.sdc"]
 name = "shift"
 sdc  = ["constraints/rtu_slice_shift.sdc"]
 
+# port budgets, split from the top's (see constraints/rtu_slice_func.sdc)
+[[timing.port]]
+name      = "rec*"
+modes     = ["func"]
+input_ns  = [0.0, 0.485]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "halt_req"
+modes     = ["func"]
+output_ns = [0.0, 0.490]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "scan*"
+modes     = ["func"]
+input_ns  = [0.0, 0.655]
+output_ns = [0.0, 0.655]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.444]
+output_ns = [0.0, 0.444]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 4.0
+
 # ring memories
 [[macro]]
 name = "fakeram_256x64"
