@@ -122,7 +122,7 @@ significant byte first. The packets are listed below.
 Packet         Header                          Bytes      Payload after the header
 =============  ==============================  =========  ====================================================
 pad            ``0x00``                        1          none
-overflow       ``0x04``                        2          records dropped in the cycle (1 to 4)
+overflow       ``0x04``                        2          records dropped since the last chunk (1 to 12)
 timestamp      ``0x08``                        7          ``ts_value`` (48 bits)
 sync           ``0x0C``                        13         PC base (48 bits), store address base (48 bits)
 instruction    ``{pc_len[2:0], ev, st, rw,     2 to 10    PC delta (``pc_len`` bytes), ``flags``, and when
@@ -308,8 +308,11 @@ that flush carries ``line_stop``. The ring's write-enable logic, which
 sits with the SRAM pairs, ends writing after that line and stops the
 ring, and ``STOP`` records the line. Later lines and side-table writes
 from the allocator are then ignored until the next trace start. The
-allocator itself does not stop. In stream mode the half is closed as for
-a flush.
+allocator itself does not stop, but it places no chunk until the stop
+flush's last line has left, so that no side-table write of a later
+block reaches the ring before ``line_stop``. Records valid in those
+cycles are dropped and counted by the next overflow packet. In stream
+mode the half is closed as for a flush.
 
 Trace disable makes the next active cycle a flush cycle, after which the
 writer is idle. In circular mode that flush also carries ``line_stop``,
