@@ -566,3 +566,115 @@ Signal                 Width   Meaning
 ``enter_block``        5
 ``dropped``            3       records dropped in this cycle
 =====================  ======  ====================================================
+
+11 Sizes
+========
+
+The planned sizes were corrected from the first synthesis and placement,
+as the following table shows. ``COMPARATORS`` was set to 4, the least
+accepted, because the slice was over its first plan at any count. The
+records of these runs are in runs/.
+
+=====================  ============  =====================  =========================
+Level                  First plan    Measured (placed)      Run
+=====================  ============  =====================  =========================
+slice, 6 comparators   26,000        about 43,000           slice_place_no_repair
+slice, 4 comparators   26,000        37,923                 slice_ci_flow
+top, own cells         15,000        26,272                 top placement, provisional
+=====================  ============  =====================  =========================
+
+The slice's planned size is now 38,000 cells and the top's 26,000. The
+slice's excess over the first plan lies in the lane layout and chunk
+shifters (about 12,000 cells), which the first estimate did not count.
+The top's lies in the trace FIFO's read multiplexer and the bus stop
+registers.
+
+12 Floorplan
+============
+
+12.1 Slice
+----------
+
+The slice outline follows from the placed standard-cell area of run
+slice_ci_flow (5,968 um2, taps included). At 52% utilization of the core
+less the eight SRAMs (8 x 702.24 um2), the core is 5,968 / 0.52 + 5,618
+= 17,095 um2, 130.7 um square. It is rounded up to 131.76 um (61 steps
+of 2.16 um, a whole number of rows and of M4 tracks) in a die of 136.08
+um, with a margin of 2.16 um on each side.
+
+Data flows from north to south. The input registers and comparators lie
+in a band of about 43 um along the north edge. The SRAM pairs stand in
+two columns of two against the west, east and south edges of the core,
+each pair with A in MY and B in R0, their pins facing one 8.1 um channel
+that carries the pair's address, enables, write data and read
+multiplexer. B sits 0.144 um higher than A, so the two pin rows use
+alternate M4 tracks. The encoder, packer and merge lie in the 49 um
+column between the two columns of pairs.
+
+The 1,037 north pins (records and ``halt_req``) alternate between M3 and
+M5, each layer on a 0.144 um step, the least common step of both track
+pitches, so they take about 75 um of the 131.76 um edge in lane order.
+The drain, register bus, breakpoint, timestamp, clock, reset and scan
+pins are on the south edge, the drain pins under each column's channel
+and ``clk_trace`` at the south centre.
+
+12.2 Top
+--------
+
+The die is two rows of four slices with a horizontal spine between them,
+a west column and a band along the north and south edges for the port
+buffers. Its height is band + slice + spine + slice + band, with bands of
+6.48 um and a spine of 25.92 um, which carries about 500 signals. The
+width is 1.8 times the height, and the west column takes what the slices
+leave, but never less than 25.92 um. The channels between slices in a
+row are 2.16 um, against a limit of 12 um. The south row is mirrored
+about the x axis, so every slice's south edge, with its clock, drain and
+register pins, faces the spine. The measured die is given in the README
+with the run that placed it.
+
+13 Clocking
+===========
+
+``clk_trace`` enters at the south-west corner. A trunk runs up the west
+column to the middle of the spine, and a balanced tree reaches each
+slice's clock pin and the spine's registers. The insertion delay limit of
+595 ps from the pin to any register is shared as about 200 ps inside a
+slice and the rest in the top's trunk and tree, which delivers the slice
+pins early by the slices' own insertion delay, so that flat skew stays
+under 100 ps. A clock-tree trial on the placed slice gave 179 to 198 ps
+of insertion delay and 18.7 ps of skew (run slice_cts_trial).
+``clk_fabric`` drives only the FIFO's read side and the trace output
+registers in the west column.
+
+Flip-flops, clock gates and clock buffers are LVT. Logic may use LVT,
+RVT and SLVT, and SLVT is held under 35% of the cells.
+
+14 Power grid
+=============
+
+A slice has M1 and M2 rails, M5 straps over the SRAMs that reach their
+M4 supply pins, M6 straps, and its supply pins on M6. The top adds M7
+straps over the whole die, joined to the slices' M6 pins, and a mesh on
+M8 and M9. The top is fed at bump sites every 50 um for each rail, as
+points on the M9 straps under a 16 um pad. The static drop limit of 3%
+per rail is shared as 1% inside a slice and 2% in the top grid, at 2 mW
+for each SRAM.
+
+15 Port budgets
+===============
+
+The external budgets count from the mean clock arrival at the port
+registers. A slice's budgets are split from them, with the top's port
+buffer and wire charged to the top, as the following table shows.
+
+==========================  =============  ===============================================
+Ports                       Top            Slice
+==========================  =============  ===============================================
+records in                  445 ps         485 ps (445, outside driver 4, band buffer 34)
+halts out                   445 ps         490 ps (445, band buffer and wire 43)
+configuration in and out    355 ps
+trace output, trace_ready   450 ps
+slice to spine, each way                   444 ps (registered at both ends, split evenly)
+scan, functional mode                      655 ps (355 and up to 450 um of buffered wire)
+any port, shift mode        4.0 ns         5.0 ns
+==========================  =============  ===============================================
