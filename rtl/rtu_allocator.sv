@@ -30,6 +30,7 @@ module rtu_allocator
   output logic                           sync_place,
   output logic                           ts_place,
   output logic                           overflow,
+  output logic [3:0]                     overflow_count,
   output logic [2:0]                     dropped,
   output logic [5:0]                     chunk_len,
   output logic [(LANES-1)*6-1:0]         lane_offset,
@@ -71,6 +72,7 @@ module rtu_allocator
   logic [1:0]     slot_stop;
   logic           synced;
   logic           ts_pending;
+  logic [3:0]     carried;          // records dropped behind a stop
   logic [LANES:0] taken_previous;   // scenario of this batch
 
   // ================================================================
@@ -104,22 +106,41 @@ module rtu_allocator
   assign stopping = stop_now | (disable_now & mode_now);
   assign closing  = flush & ~mode_now;
 
+  // A stop flush holds the window until its stop line has left. No
+  // chunk is placed behind that line, because its side-table writes
+  // would reach the ring before the stop. The records of those cycles
+  // are dropped and carried to the overflow packet of the next chunk.
+  logic stop_held;
+  logic placing;
+
+  assign stop_held = |slot_stop;
+  assign placing   = traced & ~stop_held;
+
+  logic [LANES-1:0] valid_traced;
   logic [LANES-1:0] valid_now;
+  logic             ts_wanted;
   logic             ts_now;
+  logic             chunk_wanted;
+  logic             carry;
   logic             need_sync;
 
-  assign valid_now = lane_valid & {LANES{traced}};
-  assign ts_now    = live & (ts_pending | start_now | (ts_sync & ~disable_now));
-  assign need_sync = (|valid_now | ts_now) & (~synced | start_now);
+  assign valid_traced = lane_valid & {LANES{traced}};
+  assign valid_now    = valid_traced & {LANES{~stop_held}};
+  assign ts_wanted    = live & (ts_pending | start_now | (ts_sync & ~disable_now));
+  assign ts_now       = ts_wanted & ~stop_held;
+  assign chunk_wanted = |valid_now | ts_now;
+  assign carry        = chunk_wanted & (carried != 4'd0);
+  assign need_sync    = chunk_wanted & (~synced | start_now);
 
   // ================================================================
   // Candidates
   // ================================================================
 
   // Candidate (k, t) takes the lanes below k, with an overflow packet
-  // behind them when k < 4, and the timestamp when t is 1. Every
-  // figure that follows from the choice is computed for each
-  // candidate, so the loop is a compare, a priority and a select.
+  // behind them when k < 4 or records are carried, and the timestamp
+  // when t is 1. Every figure that follows from the choice is computed
+  // for each candidate, so the loop is a compare, a priority and a
+  // select.
   localparam int CANDIDATES = 2 * (LANES + 1);
 
   logic [5:0] lanes_below [LANES+1];
@@ -133,7 +154,7 @@ module rtu_allocator
       lanes_below[k] = '0;
       for (int j = 0; j <= LANES; j++)
         lanes_below[k] = lanes_below[k] | ({6{taken_previous[j]}} & prefix_sums[(j*LANES + k-1)*6 +: 6]);
-      lanes_below[k] = lanes_below[k] & {6{traced}};
+      lanes_below[k] = lanes_below[k] & {6{placing}};
     end
   end
 
@@ -151,13 +172,17 @@ module rtu_allocator
 
   for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
     localparam int K     = c / 2;
-    localparam int FIXED = (K < LANES ? OVERFLOW_BYTES : 0) + (c % 2 == 1 ? TIMESTAMP_BYTES : 0);
+    localparam int STAMP = c % 2 == 1 ? TIMESTAMP_BYTES : 0;
 
+    logic       packet;
+    logic [6:0] fixed;
     logic [7:0] limit;
 
-    assign limit        = 8'(room_left) - 8'(FIXED);
+    assign packet       = (K < LANES) | carry;
+    assign fixed        = (packet ? 7'(OVERFLOW_BYTES) : 7'd0) + 7'(STAMP);
+    assign limit        = 8'(room_left) - 8'(fixed);
     assign fit[c]       = ~limit[7] & (8'(lanes_below[K]) <= limit);
-    assign length_of[c] = 7'(lanes_below[K]) + 7'(sync_bytes) + 7'(FIXED);
+    assign length_of[c] = 7'(lanes_below[K]) + 7'(sync_bytes) + fixed;
     assign window_of[c] = 8'(residue) + 8'(length_of[c]);
   end
 
@@ -192,7 +217,7 @@ module rtu_allocator
     assign choice[c] = decision[c/2] & (c % 2 == 1 ? stamp : ~stamp);
   end
 
-  assign take_count = traced ? decision : (LANES+1)'(1);
+  assign take_count = placing ? decision : (LANES+1)'(1);
 
   logic [6:0] length;
   logic [7:0] window;
@@ -241,6 +266,7 @@ module rtu_allocator
   logic [LANES-1:0] position_taken;
   logic [LANES-1:0] left_behind;
   logic [2:0]       not_taken;
+  logic [2:0]       held_count;
 
   always_comb begin
     position_taken = '0;
@@ -250,27 +276,32 @@ module rtu_allocator
           position_taken[l] = position_taken[l] | decision[k];
   end
 
-  assign left_behind = valid_now & ~position_taken;
+  assign lane_take   = valid_now & position_taken;
+  assign left_behind = valid_traced & ~lane_take;
 
+  // a held cycle counts its lanes without the decision, which is late
   always_comb begin
-    not_taken = '0;
-    for (int l = 0; l < LANES; l++)
-      not_taken = not_taken + {2'd0, left_behind[l]};
+    not_taken  = '0;
+    held_count = '0;
+    for (int l = 0; l < LANES; l++) begin
+      not_taken  = not_taken + {2'd0, left_behind[l]};
+      held_count = held_count + {2'd0, valid_traced[l]};
+    end
   end
 
-  assign lane_take  = valid_now & position_taken;
-  assign sync_place = live & need_sync;
-  assign ts_place   = stamp;
-  assign overflow   = ~decision[LANES];
-  assign dropped    = overflow ? not_taken : 3'd0;
-  assign chunk_len  = length[5:0];
+  assign sync_place     = live & need_sync;
+  assign ts_place       = stamp;
+  assign overflow       = ~decision[LANES] | carry;
+  assign overflow_count = carried + {1'b0, not_taken};
+  assign dropped        = not_taken;
+  assign chunk_len      = length[5:0];
 
   // lane and overflow offsets in the chunk
-  logic [5:0] offset_plain [LANES];
-  logic [5:0] offset_stamped [LANES];
-  logic [5:0] offset [LANES];
+  logic [5:0] offset_plain [LANES+1];
+  logic [5:0] offset_stamped [LANES+1];
+  logic [5:0] offset [LANES+1];
 
-  for (genvar k = 0; k < LANES; k++) begin : g_offset
+  for (genvar k = 0; k <= LANES; k++) begin : g_offset
     assign offset_plain[k]   = sync_bytes + lanes_below[k];
     assign offset_stamped[k] = offset_plain[k] + 6'(TIMESTAMP_BYTES);
     assign offset[k]         = stamp ? offset_stamped[k] : offset_plain[k];
@@ -283,7 +314,7 @@ module rtu_allocator
 
   always_comb begin
     overflow_offset = '0;
-    for (int k = 0; k < LANES; k++)
+    for (int k = 0; k <= LANES; k++)
       overflow_offset = overflow_offset | ({6{decision[k]}} & offset[k]);
   end
 
@@ -451,11 +482,22 @@ module rtu_allocator
 
   logic [1:0] slot_last_next;
   logic [1:0] slot_stop_next;
+  logic [3:0] carried_next;
 
   assign slot_last_next[0] = emit ? (slot_last[1] | mark_last[1]) : last0;
   assign slot_last_next[1] = mark_last[2];
   assign slot_stop_next[0] = emit ? (slot_stop[1] | mark_stop[1]) : (slot_stop[0] | mark_stop[0]);
   assign slot_stop_next[1] = mark_stop[2];
+
+  // a chunk takes the carried records into its overflow packet
+  always_comb begin
+    if (!traced || chunk_wanted)
+      carried_next = '0;
+    else if (stop_held)
+      carried_next = carried + {1'b0, held_count};
+    else
+      carried_next = carried;
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -470,6 +512,7 @@ module rtu_allocator
       slot_stop      <= '0;
       synced         <= 1'b0;
       ts_pending     <= 1'b0;
+      carried        <= '0;
       taken_previous <= (LANES+1)'(1);
     end else begin
       active         <= traced;
@@ -482,12 +525,14 @@ module rtu_allocator
       slot_last      <= slot_last_next;
       slot_stop      <= slot_stop_next;
       synced         <= fill_same & ((synced & ~start_now) | sync_place);
-      ts_pending     <= traced & ((ts_now & ~stamp) | overflow);
+      ts_pending     <= traced & ((ts_wanted & ~stamp) | overflow);
+      carried        <= carried_next;
       taken_previous <= take_count;
     end
   end
 
-  // window bound, and marks only on lines that the residue holds
+  // window bound, marks only on lines that the residue holds, and
+  // nothing behind a stop line
   always_ff @(posedge clk) begin
     if (rst_n) begin
       assert (residue <= 7'd48 || residue == 7'd64)
@@ -498,6 +543,10 @@ module rtu_allocator
         else $error("rtu_allocator: slot 0 marked with an empty residue");
       assert (!synced || start_now || residue[4:0] != 5'd0 || fill_line[3:0] != 4'd0)
         else $error("rtu_allocator: block of line %0d synced before its first byte", fill_line);
+      assert (!stop_held || (length == 7'd0 && !sync_place && !enter_write))
+        else $error("rtu_allocator: chunk placed behind a stop line");
+      assert (carried <= 4'd8)
+        else $error("rtu_allocator: %0d records carried", carried);
     end
   end
 

@@ -18,6 +18,7 @@ module rtu_chunk
   input  logic                          sync_place,
   input  logic                          ts_place,
   input  logic                          overflow,
+  input  logic [3:0]                    overflow_count,
   input  logic [2:0]                    dropped_in,
   input  logic [5:0]                    overflow_offset,
   input  logic [5:0]                    chunk_len_in,
@@ -169,6 +170,7 @@ module rtu_chunk
   logic                          stamp_s3;
   logic                          overflow_s3;
   logic [2:0]                    dropped_s3;
+  logic [3:0]                    overflow_count_s3;
   logic [5:0]                    overflow_offset_s3;
   logic [5:0]                    chunk_len_s3;
   logic [6:0]                    chunk_offset_s3;
@@ -220,6 +222,7 @@ module rtu_chunk
 
   // read only with the overflow packet
   always_ff @(posedge clk) begin
+    overflow_count_s3  <= overflow_count;
     overflow_offset_s3 <= overflow_offset;
   end
 
@@ -292,7 +295,7 @@ module rtu_chunk
     for (int b = 0; b < CHUNK_BYTES - 1; b++) begin
       if (overflow_s3 && overflow_offset_s3 == 6'(b)) begin
         overflow_packet[8*b +: 8]     = HDR_OVERFLOW;
-        overflow_packet[8*(b+1) +: 8] = {5'd0, dropped_s3};
+        overflow_packet[8*(b+1) +: 8] = {4'd0, overflow_count_s3};
       end
     end
   end

@@ -325,6 +325,7 @@ module rtu_front
   logic                   sync_place;
   logic                   ts_place;
   logic                   overflow;
+  logic [3:0]             overflow_count;
   logic [2:0]             s2_dropped;
   logic [5:0]             s2_chunk_len;
   logic [(LANES-1)*6-1:0] lane_offset;
@@ -358,6 +359,7 @@ module rtu_front
     .sync_place      (sync_place),
     .ts_place        (ts_place),
     .overflow        (overflow),
+    .overflow_count  (overflow_count),
     .dropped         (s2_dropped),
     .chunk_len       (s2_chunk_len),
     .lane_offset     (lane_offset),
@@ -502,6 +504,7 @@ module rtu_front
     .sync_place      (sync_place),
     .ts_place        (ts_place),
     .overflow        (overflow),
+    .overflow_count  (overflow_count),
     .dropped_in      (s2_dropped),
     .overflow_offset (overflow_offset),
     .chunk_len_in    (s2_chunk_len),
