@@ -72,7 +72,8 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
+      "+test=random",
+      "+test=random +seed=2 +fabric_ns=1.37",
       "+test=circular",
       "+test=stream",
       "+test=flush",
@@ -81,7 +82,8 @@
       "+test=reset_fabric",
       "+test=fifo",
       "+test=records"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rtu_model_pkg.sv",

@@ -61,7 +61,8 @@
     "instance": "dut.u_slice0",
     "plusargs": [
       "+test=workload",
-      "+test=random +seed=1",
+      "+test=random",
+      "+test=random +seed=2 +fabric_ns=1.37",
       "+test=circular",
       "+test=stream",
       "+test=flush",
@@ -70,7 +71,8 @@
       "+test=reset_fabric",
       "+test=fifo",
       "+test=records"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/rtu_model_pkg.sv",
