@@ -526,8 +526,12 @@ that the synchronized pointers have settled. While the write side holds,
 the controller raises no new burst. Beats of a burst already started are
 still granted, so that the slice finishes its burst, but they are
 discarded up to the burst's last beat, even when that arrives after the
-hold has ended, and their lines are counted as lost for that slice. The
-next burst starts only after that last beat has arrived. Beats already in
+hold has ended, and their lines are counted as lost for that slice. A
+line that the slice itself has counted, a pad line of a burst cut by the
+writer, is not counted again: the controller learns the cut from bits 25
+and 30:26 of the slice's next header and adds only the discarded lines
+ahead of the first pad line. The next burst starts only after that last
+beat has arrived. Beats already in
 the FIFO when the hold begins are discarded without being counted. Both
 pointers and the credit count are 0 when the sides resume, and the next
 beat written is a header.
