@@ -77,16 +77,42 @@ define RUN_final
 	$(ORFS) do-gds
 endef
 
-# One session a corner, so that no view takes another corner's delays.
-define RUN_abstract
-	$(ORFS) do-generate_abstract CORNERS=slow
-	$(ORFS) do-generate_abstract CORNERS=fast
-endef
-
 define RUN_placed_def
 	$(call ORFS_RUN,3_place_def,$(PROJECT_DIR)/scripts/write_def.tcl) \
 	  FLOW_DB=$(RESULTS_DIR)/3_place.odb FLOW_DEF=$(RESULTS_DIR)/3_place.def
 endef
+
+# ==================================================================
+# Abstract views
+# ==================================================================
+
+# The views come from the flow SDC without its derates and driving
+# cells: the level above derates the view's arcs with its own, and a
+# driving cell on the clock port goes into every arc. Each corner is
+# written in a session of its own.
+# $(1) stage database, $(2) views folder, $(3) 1 behind a built tree,
+# $(4) parasitics or empty
+define RUN_views
+	rm -rf $(2)
+	mkdir -p $(2) $(LOG_DIR)
+	grep -Ev '^\s*set_(timing_derate|driving_cell)\b' $(ABSTRACT_SDC_FILE) > $(2)/$(DESIGN_NAME).sdc
+	grep -q create_clock $(2)/$(DESIGN_NAME).sdc
+	for corner in $(ABSTRACT_CORNERS); do \
+	  $(call ORFS_RUN,views_$(notdir $(2))_$$corner,$(PROJECT_DIR)/scripts/write_views.tcl) \
+	    VIEW_CORNER=$$corner VIEW_DIR=$(2) VIEW_SDC=$(2)/$(DESIGN_NAME).sdc \
+	    VIEW_LATENCY=$(ABSTRACT_PLACED_LATENCY) VIEW_TRANSITION=$(ABSTRACT_PLACED_TRANSITION) \
+	    FLOW_DB=$(RESULTS_DIR)/$(1).odb FLOW_TREE=$(3) FLOW_SPEF=$(4) || exit 1; \
+	done
+	for view in $(2)/$(DESIGN_NAME).lef $(foreach corner,$(ABSTRACT_CORNERS),$(2)/$(DESIGN_NAME)_$(corner).lib); do \
+	  test -s $$view || { echo "views: $$view was not written"; exit 1; }; \
+	done
+endef
+
+STAGE_FILES_abstract        := $(PROJECT_DIR)/scripts/write_views.tcl
+STAGE_FILES_abstract-placed := $(PROJECT_DIR)/scripts/write_views.tcl
+
+RUN_abstract        = $(call RUN_views,6_final,$(VIEWS_DIR),1,$(RESULTS_DIR)/6_final.spef)
+RUN_abstract-placed = $(call RUN_views,3_place,$(VIEWS_DIR)_placed,0,)
 
 # ==================================================================
 # Checks
@@ -116,11 +142,15 @@ define RUN_check_floorplan
 	  FLOW_DB=$(CHECK_DB)
 endef
 
-# $(1) stage database, $(2) 1 behind a built clock tree
+# $(1) stage database, $(2) 1 behind a built clock tree, $(3) 1 when
+# routed, $(4) parasitics or empty. TIMING_CORNER is slow or fast.
+TIMING_CORNER ?= slow
+
 define RUN_report_timing
-	$(call ORFS_RUN,$(1)_timing,$(PROJECT_DIR)/scripts/report_timing.tcl) \
-	  FLOW_DB=$(RESULTS_DIR)/$(1).odb FLOW_SDC=$(TIMING_SDC_FILE) FLOW_TREE=$(2)
-	grep -E '^(summary|worst slack|tns)' $(LOG_DIR)/$(1)_timing.log
+	$(call ORFS_RUN,$(1)_timing_$(TIMING_CORNER),$(PROJECT_DIR)/scripts/report_timing.tcl) \
+	  FLOW_DB=$(RESULTS_DIR)/$(1).odb FLOW_SDC=$(TIMING_SDC_FILE) FLOW_TREE=$(2) \
+	  FLOW_CORNER=$(TIMING_CORNER) FLOW_ROUTED=$(or $(3),0) FLOW_SPEF=$(4)
+	grep -E '^(summary|worst slack|tns)' $(LOG_DIR)/$(1)_timing_$(TIMING_CORNER).log
 endef
 
 # Pictures need the kit's LEF, which the flow's environment gives.
