@@ -4,7 +4,9 @@
 # ------------------------------------------------------------------
 #
 #   make [DESIGN=rtu_slice|wickham_rtu] synth|floorplan|place|cts|route|final|abstract
-#   make [DESIGN=..] check-flow|check-floorplan|equivalence|report-timing|image|signoff-early
+#   make [DESIGN=..] abstract-placed
+#   make [DESIGN=..] check-flow|check-floorplan|equivalence|image|signoff-early
+#   make [DESIGN=..] [TIMING_CORNER=slow|fast] report-timing[-cts|-route|-final]
 #   make ci-flow
 #
 # A stage runs again when the record of its inputs changes: the
@@ -12,7 +14,9 @@
 # content of the project files that they name, and the database of the
 # stage before. Each stage keeps its database in build/flow/$(DESIGN)/results.
 # A level that holds hardened blocks names them in FLOW_BLOCKS of its
-# config.mk, and their abstract views are built before its synthesis.
+# config.mk, and their abstract views are built before its synthesis:
+# those of the final block, or with FLOW_BLOCK_STAGE = abstract-placed
+# those of the placed one, for a first placement of the level.
 
 DESIGN      ?= rtu_slice
 NUM_CORES   ?= 8
@@ -42,7 +46,7 @@ include $(PROJECT_DIR)/tools/flow.mk
 # Stages
 # ==================================================================
 
-STAGES := synth floorplan place cts route final abstract
+STAGES := synth floorplan place cts route final abstract abstract-placed
 
 PREVIOUS_floorplan := synth
 PREVIOUS_place     := floorplan
@@ -50,6 +54,7 @@ PREVIOUS_cts       := place
 PREVIOUS_route     := cts
 PREVIOUS_final     := route
 PREVIOUS_abstract  := final
+PREVIOUS_abstract-placed := place
 
 # what the next stage reads
 PRODUCT_synth     := $(RESULTS_DIR)/1_2_yosys.v $(RESULTS_DIR)/1_synth.sdc
@@ -58,11 +63,19 @@ PRODUCT_place     := $(RESULTS_DIR)/3_place.odb $(RESULTS_DIR)/3_place.sdc
 PRODUCT_cts       := $(RESULTS_DIR)/4_cts.odb $(RESULTS_DIR)/4_cts.sdc
 PRODUCT_route     := $(RESULTS_DIR)/5_route.odb $(RESULTS_DIR)/5_route.sdc
 PRODUCT_final     := $(RESULTS_DIR)/6_final.odb $(RESULTS_DIR)/6_final.gds
-PRODUCT_abstract  := $(RESULTS_DIR)/$(DESIGN_NAME).lef $(RESULTS_DIR)/$(DESIGN_NAME)_slow.lib \
-                     $(RESULTS_DIR)/$(DESIGN_NAME)_fast.lib
+
+# abstract views, from the final and from the placed database
+VIEWS_DIR := $(BUILD_DIR)/views
+PRODUCT_abstract        := $(VIEWS_DIR)/$(DESIGN_NAME).lef \
+                           $(foreach corner,$(ABSTRACT_CORNERS),$(VIEWS_DIR)/$(DESIGN_NAME)_$(corner).lib)
+PRODUCT_abstract-placed := $(VIEWS_DIR)_placed/$(DESIGN_NAME).lef \
+                           $(foreach corner,$(ABSTRACT_CORNERS),$(VIEWS_DIR)_placed/$(DESIGN_NAME)_$(corner).lib)
 
 # a level with hardened blocks builds their views first
-BLOCK_STAMPS := $(foreach block,$(FLOW_BLOCKS),$(PROJECT_DIR)/build/flow/$(block)/stamps/abstract.done)
+# SKIP_BLOCKS=1 takes the blocks' views as they stand, while a block
+# is being worked on.
+FLOW_BLOCK_STAGE ?= abstract
+BLOCK_STAMPS := $(if $(SKIP_BLOCKS),,$(foreach block,$(FLOW_BLOCKS),$(PROJECT_DIR)/build/flow/$(block)/stamps/$(FLOW_BLOCK_STAGE).done))
 
 define stage_rules
 $(STAMP_DIR)/$(1).inputs: $(if $(PREVIOUS_$(1)),$(STAMP_DIR)/$(PREVIOUS_$(1)).done) $(if $(filter synth,$(1)),$(BLOCK_STAMPS)) FORCE
@@ -82,8 +95,16 @@ endef
 
 $(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
 
+# A block is built with its own settings alone: what this level's
+# config.mk exports is taken out of the environment first.
+LEVEL_EXPORTS := $(shell sed -n 's/^export  *\([A-Za-z_][A-Za-z0-9_]*\).*/\1/p' $(DESIGN_CONFIG))
+BLOCK_MAKE     = env $(addprefix -u ,$(LEVEL_EXPORTS)) $(MAKE) --no-print-directory
+
 $(PROJECT_DIR)/build/flow/%/stamps/abstract.done: FORCE
-	$(MAKE) --no-print-directory DESIGN=$* abstract
+	$(BLOCK_MAKE) DESIGN=$* abstract
+
+$(PROJECT_DIR)/build/flow/%/stamps/abstract-placed.done: FORCE
+	$(BLOCK_MAKE) DESIGN=$* abstract-placed
 
 # ==================================================================
 # Checks and views
@@ -108,12 +129,18 @@ check-floorplan: $(STAMP_DIR)/place.done
 equivalence: $(STAMP_DIR)/place.done
 	$(RUN_equivalence)
 
-.PHONY: report-timing report-timing-cts
+.PHONY: report-timing report-timing-cts report-timing-route report-timing-final
 report-timing: $(STAMP_DIR)/place.done
 	$(call RUN_report_timing,3_place,0)
 
 report-timing-cts: $(STAMP_DIR)/cts.done
 	$(call RUN_report_timing,4_cts,1)
+
+report-timing-route: $(STAMP_DIR)/route.done
+	$(call RUN_report_timing,5_route,1,1)
+
+report-timing-final: $(STAMP_DIR)/final.done
+	$(call RUN_report_timing,6_final,1,1,$(RESULTS_DIR)/6_final.spef)
 
 .PHONY: image
 image: $(RESULTS_DIR)/3_place.def

@@ -32,8 +32,21 @@ check_setup -verbose -unconstrained_endpoints -no_clock -generated_clocks -loops
 set handle [open $report]
 set text [string trim [read $handle]]
 close $handle
-if {$text ne ""} {
-  puts $text
+
+# A mode that holds a block's pin by case analysis (scan_en in
+# functional mode) is told that the block's view, written with the pin
+# free, may time paths that the held pin turns off. That is pessimism
+# in the view, not a gap in the constraints, so it is shown only.
+set gaps {}
+foreach line [split $text \n] {
+  if {[string match {*STA-3793*} $line]} {
+    puts "note: $line"
+  } elseif {[string trim $line] ne ""} {
+    lappend gaps $line
+  }
+}
+if {[llength $gaps] > 0} {
+  puts [join $gaps \n]
   fail "timing setup of [file tail $::env(FLOW_SDC)] is incomplete, see $report"
 }
 

@@ -32,6 +32,7 @@ STAGES = {
     "route": ["grt", "route"],
     "final": ["final"],
     "abstract": ["generate_abstract", "final"],
+    "abstract-placed": ["generate_abstract"],
 }
 
 
@@ -62,6 +63,13 @@ def own_stage(name):
     return None
 
 
+# stages that share the settings of another
+FAMILY = {"abstract-placed": "abstract"}
+
+# settings of the run, not of the design
+RUN_ONLY = {"NUM_CORES"}
+
+
 def config_names(config):
     pattern = re.compile(r"^\s*(?:export\s+)?([A-Za-z_][A-Za-z0-9_]*)\s*(?::=|\?=|\+=|=)")
     names = set()
@@ -86,7 +94,7 @@ def main():
     for name in config_names(config):
         if name in known:
             continue
-        if own_stage(name) in (None, stage):
+        if own_stage(name) in (None, stage, FAMILY.get(stage)):
             names.add(name)
     for name, entry in known.items():
         stages = entry.get("stages") or ["All stages"]
@@ -95,7 +103,7 @@ def main():
 
     # settings
     hashed = set()
-    for name in sorted(names):
+    for name in sorted(names - RUN_ONLY):
         if name not in os.environ:
             continue
         value = os.environ[name]

@@ -1,9 +1,11 @@
 # ------------------------------------------------------------------
 # report_timing.tcl
-# Slow-corner setup and hold of a placed level
+# Setup and hold of a stage at one corner
 # ------------------------------------------------------------------
 
-foreach lib $::env(SLOW_LIB_FILES) {
+# One corner a session, as sign-off times them.
+set corner $::env(FLOW_CORNER)
+foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(FLOW_DB)
@@ -19,7 +21,13 @@ if {$tree} {
   set_propagated_clock [all_clocks]
 }
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {$::env(FLOW_SPEF) ne ""} {
+  read_spef $::env(FLOW_SPEF)
+} elseif {$::env(FLOW_ROUTED)} {
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
 
 # ==================================================================
 # Summary
@@ -31,7 +39,8 @@ set area 0.0
 set vt_counts [dict create L 0 R 0 SL 0]
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  if {[$master getType] eq "BLOCK" || [string match "TAPCELL*" [$master getName]]} {
+  if {[$master getType] eq "BLOCK" || [string match "CORE_SPACER*" [$master getType]] ||
+      [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr cells
@@ -48,6 +57,17 @@ dict for {vt count} $vt_counts {
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
 report_worst_slack -min -digits 1
+report_tns -min -digits 1
+
+# ==================================================================
+# Clock tree
+# ==================================================================
+
+if {$tree} {
+  report_clock_skew -digits 1
+  report_clock_latency -digits 1
+  report_clock_min_period
+}
 
 # ==================================================================
 # Worst paths

@@ -7,6 +7,10 @@ include  = "signoff/wickham_rtu.limits.toml"
 design   = "design.json"
 patience = 4
 
+# the slice's views; CI points them at the placed slice's
+[vars]
+slice_views = "build/flow/rtu_slice/views"
+
 [files]
 synth = "build/flow/wickham_rtu/results/1_synth.v"
 def   = "build/flow/wickham_rtu/results/6_final.def"
@@ -24,9 +28,9 @@ sdc  = ["constraints/wickham_rtu_shift.sdc"]
 # hardened slice
 [[macro]]
 name = "rtu_slice"
-lef  = "build/flow/rtu_slice/views/rtu_slice.lef"
+lef  = "$slice_views/rtu_slice.lef"
 gds  = "build/flow/rtu_slice/results/6_final.gds"
-lib  = { slow = "build/flow/rtu_slice/views/rtu_slice_slow.lib", typical = "build/flow/rtu_slice/views/rtu_slice_typical.lib", fast = "build/flow/rtu_slice/views/rtu_slice_fast.lib" }
+lib  = { slow = "$slice_views/rtu_slice_slow.lib", fast = "$slice_views/rtu_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
@@ -53,3 +57,9 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after the floorplan and stitched after the first global placement"
+
+# power from the steady part of the workload, without its drain
+[power]
+workload = "test=workload"
+from_ns  = "steady_start_ns"
+to_ns    = "steady_end_ns"

@@ -20,6 +20,7 @@ export SDC_FILE      = $(PROJECT_DIR)/constraints/rtu_slice_flow.sdc
 
 SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 SS_LIBS  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(1)_SS_nldm_2*.lib*))
+TT_LIBS  = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(1)_TT_nldm_2*.lib*))
 
 # LVT comes first, so that taps, ties and clock buffers are LVT.
 export ASAP7_USE_VT    = LVT RVT SLVT
@@ -31,9 +32,7 @@ export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 export ADDITIONAL_LIBS = $(SRAM_LIB)
 
 # DFFHQx4 and the latches have no scan twin, and the x1p and xp cells
-# crowd the pins. Flip-flops and clock gates are LVT only, the Vt of
-# the clock tree, whose 200 ps share of insertion delay needs fast
-# buffers.
+# crowd the pins. Flip-flops and clock gates are LVT only.
 export DONT_USE_CELLS  = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL* \
                          DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL \
                          SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL \
@@ -92,7 +91,44 @@ export GPL_ROUTABILITY_DRIVEN = 1
 # clocks: the hook reads the constraints again and repairs.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(SDC_FILE)
+export PRE_CTS_TCL            = $(DESIGN_DIR)/sram_clock.tcl
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
+
+# The tree is built of SLVT buffers. Picked from the libraries they
+# came out RVT, 292 to 305 ps deep, and LVT ones gave 221 to 246 ps,
+# against the slice's 200 ps share of insertion delay. The slice keeps
+# 60 ps of the 100 ps skew limit, the rest is the top's, between the
+# slices' clock pins. Unbounded, the tree builder spends skew on
+# timing.
+CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
+                  -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/route.tcl
+
+# ==================================================================
+# Abstract views
+# ==================================================================
+
+# Views for the top: the LEF, and one Liberty view a corner written
+# from the flow SDC without derates and driving cells. Typical serves
+# the top's sign-off. The top mirrors the south row (MX).
+export ABSTRACT_CORNERS       = slow fast typical
+export ABSTRACT_LIBS_slow     = $(SLOW_LIB_FILES)
+export ABSTRACT_LIBS_fast     = $(FAST_LIB_FILES)
+export ABSTRACT_LIBS_typical  = $(foreach vt,$(ASAP7_USE_VT),$(call TT_LIBS,$(vt))) $(SRAM_LIB)
+export ABSTRACT_SDC_FILE      = $(SDC_FILE)
+export ABSTRACT_SYMMETRY      = X
+export ABSTRACT_TYPICAL_ONLY  = fakeram_256x64
+
+# The placed slice has no tree: its views take the slice's 200 ps
+# share of insertion delay and the 40 ps slew of the trial tree.
+export ABSTRACT_PLACED_LATENCY    = 200
+export ABSTRACT_PLACED_TRANSITION = 40
 
 # ==================================================================
 # Checks

@@ -16,10 +16,15 @@ export SDC_FILE      = $(PROJECT_DIR)/constraints/wickham_rtu_flow.sdc
 # Hardened slice
 # ==================================================================
 
-# The slice's views come from its own flow. SLICE_VIEWS may name
-# another folder with the same files.
-FLOW_BLOCKS     = rtu_slice
-SLICE_VIEWS    ?= $(PROJECT_DIR)/build/flow/rtu_slice
+# The slice's views come from its own flow: those of the final slice
+# once they exist, else those of the placed one (SLICE_VIEW_STAGE =
+# final or placed). SLICE_VIEWS may name another folder with the same
+# files.
+FLOW_BLOCKS       = rtu_slice
+SLICE_BUILD       = $(PROJECT_DIR)/build/flow/rtu_slice
+SLICE_VIEW_STAGE ?= $(if $(wildcard $(SLICE_BUILD)/views/rtu_slice.lef),final,placed)
+FLOW_BLOCK_STAGE  = $(if $(filter placed,$(SLICE_VIEW_STAGE)),abstract-placed,abstract)
+SLICE_VIEWS      ?= $(SLICE_BUILD)/$(if $(filter placed,$(SLICE_VIEW_STAGE)),views_placed,views)
 SLICE_LEF       = $(SLICE_VIEWS)/rtu_slice.lef
 SLICE_SLOW_LIB  = $(SLICE_VIEWS)/rtu_slice_slow.lib
 SLICE_FAST_LIB  = $(SLICE_VIEWS)/rtu_slice_fast.lib
@@ -89,9 +94,20 @@ export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/ports.tcl
 
 # ==================================================================
+# Clock tree
+# ==================================================================
+
+# The stock repair after the tree would time the ports against ideal
+# clocks: the hook reads the constraints again and repairs.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SDC_FILE           = $(SDC_FILE)
+export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
+
+# ==================================================================
 # Checks
 # ==================================================================
 
+TIMING_SDC_FILE = $(PROJECT_DIR)/constraints/wickham_rtu_func.sdc
 CHECK_SDC_FILES = $(PROJECT_DIR)/constraints/wickham_rtu_func.sdc \
                   $(PROJECT_DIR)/constraints/wickham_rtu_shift.sdc
 EQ_LIB_FILES    = $(SYNTH_LIB_FILES)
