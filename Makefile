@@ -165,3 +165,6 @@ clean-flow:
 
 .PHONY: FORCE
 FORCE:
+
+# checks of every landing
+include $(PROJECT_DIR)/ci.mk

@@ -1,0 +1,36 @@
+# ------------------------------------------------------------------
+# ci.mk
+# Checks of every landing and the README picture
+# ------------------------------------------------------------------
+
+SIGNOFF_OUT := build/signoff
+CI_CORES    ?= 8
+
+.PHONY: ci ci-function ci-early picture
+
+ci: ci-function ci-flow ci-early
+
+# lock, design, testbench and mutants on the RTL
+ci-function:
+	signoff run signoff/wickham_rtu.toml --only lock,design,bench -j $(CI_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_function
+
+# constraints and taps of the placed slice, and of the top's netlist
+# synthesized on the placed slice's views
+ci-early: ci-flow
+	$(MAKE) --no-print-directory DESIGN=rtu_slice placed-def
+	signoff run signoff/rtu_slice.toml --early build/flow/rtu_slice/results/3_place.def -j $(CI_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_slice_early
+	$(MAKE) --no-print-directory DESIGN=wickham_rtu SLICE_VIEW_STAGE=placed synth
+	signoff run signoff/wickham_rtu.toml -D slice_views=build/flow/rtu_slice/views_placed \
+	  --early build/flow/wickham_rtu/results/1_synth.v -j $(CI_CORES) \
+	  --out $(SIGNOFF_OUT)/ci_top_early
+
+# README picture, reduced from the placed slice's image
+picture: runs/rtu_slice_place.png
+
+runs/rtu_slice_place.png: build/flow/rtu_slice/results/3_place.png
+	magick $< -resize 480x480 -colors 64 $@
+
+build/flow/rtu_slice/results/3_place.png:
+	$(MAKE) --no-print-directory DESIGN=rtu_slice image
