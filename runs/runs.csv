@@ -7,3 +7,13 @@ slice_scan_enable,place,25.7,0.0,14.8,,,6162,41556
 slice_core_134,place,40.9,0.0,15.3,,,5991,39793
 slice_ci_flow,place,44.6,0.0,14.6,,,5904,37923
 slice_cts_trial,cts,32.9,0.0,25.6,,,6262,41368
+slice_place_rtl_fix,place,46.0,0.0,-8.4,,,5871,37618
+slice_cts_rvt_tree,cts,5.3,0.0,10.0,,,6391,42999
+slice_cts_slvt_tree,cts,13.9,0.0,10.0,,,6216,40980
+slice_route,route,15.8,0.0,9.4,0,0,6379,42403
+slice_final,final,15.8,0.0,9.4,0,0,6379,42403
+slice_signoff_first,signoff,16.6,0.0,9.0,0,0,6379,42403
+top_place_slice_placed,place,-178.4,-1556.2,23.4,,,3882,26496
+top_place_slice_final,place,-153.9,-5863.2,9.2,,,3955,27077
+top_cts_rvt_tree,cts,-117.7,,-16.5,,,,
+top_cts_slvt_tree,cts,-124.1,-1191.4,12.4,,,3924,27338

@@ -33,13 +33,13 @@ set handle [open $report]
 set text [string trim [read $handle]]
 close $handle
 
-# A mode that holds a block's pin by case analysis (scan_en in
-# functional mode) is told that the block's view, written with the pin
-# free, may time paths that the held pin turns off. That is pessimism
-# in the view, not a gap in the constraints, so it is shown only.
+# A block's view can't know that some of its pins are tied by case
+# analysis (scan_en in a mode, STA-3793) or switch as one (STA-3792),
+# so it may time paths that these turn off. That is pessimism in the
+# view, not a gap in the constraints, so it is shown only.
 set gaps {}
 foreach line [split $text \n] {
-  if {[string match {*STA-3793*} $line]} {
+  if {[regexp {STA-379[23]} $line]} {
     puts "note: $line"
   } elseif {[string trim $line] ne ""} {
     lappend gaps $line

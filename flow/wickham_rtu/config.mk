@@ -103,6 +103,13 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SDC_FILE           = $(SDC_FILE)
 export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 
+# SLVT buffers, as in the slice: picked from the libraries they came
+# out RVT, 395 to 636 ps deep with 241 ps of skew. The top keeps 40 ps
+# of the 100 ps skew limit, the slices 60.
+CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                  -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
+
 # ==================================================================
 # Checks
 # ==================================================================
