@@ -71,13 +71,20 @@ module rtu_funnel_control
   logic [4:0]              granted;
 
   logic                    expect_header;
+  logic                    discard;
+  logic [3:0]              arrival_line;
   logic [SLICES-1:0][15:0] discarded;
+  logic [SLICES-1:0][4:0]  pending_lines;
+  logic [SLICES-1:0][3:0]  pending_first;
   logic [15:0]             lost_base;
-  logic [15:0]             discarded_next;
-  logic [16:0]             header_sum;
+  logic [4:0]              pending_lines_base;
+  logic [3:0]              pending_first_base;
+  logic                    cut;
+  logic [4:0]              cut_line;
+  logic [4:0]              lines_ahead;
+  logic [4:0]              settled;
+  logic [17:0]             header_sum;
   logic [15:0]             header_total;
-  logic [16:0]             line_sum;
-  logic [15:0]             line_total;
 
   // ================================================================
   // Hold
@@ -221,30 +228,11 @@ module rtu_funnel_control
   // Arrival and header edit
   // ================================================================
 
-  // The count of the arriving slice is read a cycle ahead, as the beat
-  // enters the first stop, and takes the update of the beat before it.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      lost_base <= 16'd0;
-    end else if (arrival_valid && incoming_slice == arrival_slice) begin
-      lost_base <= discarded_next;
-    end else begin
-      lost_base <= discarded[incoming_slice];
-    end
-  end
-
-  // A header adds its own lost count and a discarded line adds one.
-  // Both sums are formed before the hold selects, which keeps the hold
-  // off the path of the header into the FIFO.
-  assign header_sum     = {1'b0, lost_base} + {1'b0, arrival_data[47:32]};
-  assign header_total   = header_sum[16] ? 16'hFFFF : header_sum[15:0];
-  assign line_sum       = {1'b0, lost_base} + 17'd1;
-  assign line_total     = line_sum[16] ? 16'hFFFF : line_sum[15:0];
-  assign discarded_next = !paused ? (expect_header ? 16'd0 : lost_base) : expect_header ? header_total : line_total;
-
-  assign write_valid = arrival_valid && !paused;
-  assign write_data  = expect_header ? {arrival_data[255:48], header_total, arrival_data[31:3], arrival_slice}
-                                     : arrival_data;
+  // Discarded lines of a slice's last burst wait in pending_lines until
+  // its next header. A line that the writer had already replaced by a pad
+  // line was counted by the slice itself, and the header marks the first
+  // one, so only the discarded lines ahead of it are added then.
+  assign discard = arrival_valid && paused && !expect_header;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -255,12 +243,80 @@ module rtu_funnel_control
   end
 
   always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      arrival_line <= 4'd0;
+    end else if (arrival_valid) begin
+      arrival_line <= expect_header ? 4'd0 : arrival_line + 4'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (!rst_n) begin
+        pending_lines[s] <= 5'd0;
+      end else if (arrival_valid && expect_header && arrival_slice == 3'(s)) begin
+        pending_lines[s] <= 5'd0;
+      end else if (discard && arrival_slice == 3'(s)) begin
+        pending_lines[s] <= pending_lines[s] + 5'd1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int s = 0; s < SLICES; s++) begin
+      if (discard && arrival_slice == 3'(s) && pending_lines[s] == 5'd0) begin
+        pending_first[s] <= arrival_line;
+      end
+    end
+  end
+
+  // The counts of the arriving slice are read a cycle ahead, as the beat
+  // enters the first stop. A header comes at least two cycles after the
+  // last beat of the slice's burst before it, so they are current.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      lost_base          <= 16'd0;
+      pending_lines_base <= 5'd0;
+    end else begin
+      lost_base          <= discarded[incoming_slice];
+      pending_lines_base <= pending_lines[incoming_slice];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    pending_first_base <= pending_first[incoming_slice];
+  end
+
+  // settled lines of the last burst
+  assign cut         = arrival_data[25];
+  assign cut_line    = arrival_data[30:26];
+  assign lines_ahead = cut_line > 5'(pending_first_base) ? cut_line - 5'(pending_first_base) : 5'd0;
+  assign settled     = pending_lines_base == 5'd0 ? 5'd0 : cut ? lines_ahead : pending_lines_base;
+
+  // header count, saturating
+  assign header_sum   = 18'(lost_base) + 18'(arrival_data[47:32]) + 18'(settled);
+  assign header_total = header_sum[17:16] != 2'd0 ? 16'hFFFF : header_sum[15:0];
+
+  assign write_valid = arrival_valid && !paused;
+  assign write_data  = expect_header ? {arrival_data[255:48], header_total, arrival_data[31:3], arrival_slice}
+                                     : arrival_data;
+
+  // A discarded header keeps its count for the next one.
+  always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (!rst_n) begin
         discarded[s] <= 16'd0;
-      end else if (arrival_valid && arrival_slice == 3'(s)) begin
-        discarded[s] <= discarded_next;
+      end else if (arrival_valid && expect_header && arrival_slice == 3'(s)) begin
+        discarded[s] <= paused ? header_total : 16'd0;
       end
+    end
+  end
+
+  // a header never follows a beat of its own slice at once
+  always_ff @(posedge clk) begin
+    if (rst_n && arrival_valid && expect_header) begin
+      assert (!($past(arrival_valid) && $past(arrival_slice) == arrival_slice))
+        else $error("rtu_funnel_control: header of slice %0d right after its last beat", arrival_slice);
     end
   end
 
