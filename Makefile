@@ -168,3 +168,4 @@ FORCE:
 
 # checks of every landing
 include $(PROJECT_DIR)/ci.mk
+include $(PROJECT_DIR)/checks.mk

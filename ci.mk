@@ -34,3 +34,22 @@ runs/rtu_slice_place.png: build/flow/rtu_slice/results/3_place.png
 
 build/flow/rtu_slice/results/3_place.png:
 	$(MAKE) --no-print-directory DESIGN=rtu_slice image
+
+# ==================================================================
+# Whole rebuild and sign-off
+# ==================================================================
+
+# Every level is built to GDS, the slice first since the top reads its
+# views, and then judged. A failing verdict does not stop the later
+# levels or the own checks; the target fails at the end if any did.
+SIGNOFF_CORES ?= 8
+
+.PHONY: signoff
+signoff:
+	$(MAKE) --no-print-directory DESIGN=rtu_slice final abstract
+	$(MAKE) --no-print-directory DESIGN=wickham_rtu final
+	status=0; \
+	signoff run signoff/rtu_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rtu_slice || status=1; \
+	signoff run signoff/wickham_rtu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wickham_rtu || status=1; \
+	$(MAKE) --no-print-directory -k checks || status=1; \
+	exit $$status

@@ -650,8 +650,10 @@ of insertion delay and 18.7 ps of skew (run slice_cts_trial).
 ``clk_fabric`` drives only the FIFO's read side and the trace output
 registers in the west column.
 
-Flip-flops, clock gates and clock buffers are LVT. Logic may use LVT,
-RVT and SLVT, and SLVT is held under 35% of the cells.
+Flip-flops and clock gates are LVT. The clock trees use SLVT buffers,
+which gave the slice a tree of 188 to 213 ps against 221 to 246 ps in
+LVT (run slice_clock_tree). Logic may use LVT, RVT and SLVT, and SLVT is
+held under 35% of the cells.
 
 14 Power grid
 =============
