@@ -222,3 +222,31 @@ check-cases: $(SCAN_MODELS)
 # a target far under the final figure
 	$(call expect_failure,utilization_target,check-utilization UTILIZATION_TARGET=45 \
 	  CHECKS_DIR=$(CASES_DIR)/utilization,^utilization rtu_slice: FAIL)
+
+# ==================================================================
+# Flat timing
+# ==================================================================
+
+# Both levels' final netlists and parasitics as their sign-off runs
+# extracted them, every mode at the slow and the fast corner.
+FLAT_TOP   ?= $(PROJECT_DIR)/build/signoff/wickham_rtu
+FLAT_SLICE ?= $(PROJECT_DIR)/build/signoff/rtu_slice
+FLAT_DIR   := $(CHECKS_DIR)/flat
+NLDM_DIR   := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+FLAT_LIBS   = $(sort $(wildcard $(foreach vt,LVT RVT SLVT,$(NLDM_DIR)/asap7sc7p5t_*_$(vt)_$(1)_nldm_2*.lib*))) \
+              $(NLDM_DIR)/fakeram_256x64.lib
+
+.PHONY: check-flat-timing
+checks: check-flat-timing
+
+check-flat-timing:
+	@mkdir -p $(FLAT_DIR)
+	@for file in $(FLAT_TOP)/layout/final.v $(FLAT_SLICE)/layout/final.v; do \
+	  test -f $$file || { echo "flat-timing: FAIL, $$file is missing"; exit 1; }; \
+	done
+	$(call RUN_flat_timing,func,SS,$(call FLAT_LIBS,SS),$(FLAT_DIR)/func_SS)
+	$(call RUN_flat_timing,func,FF,$(call FLAT_LIBS,FF),$(FLAT_DIR)/func_FF)
+	$(call RUN_flat_timing,shift,SS,$(call FLAT_LIBS,SS),$(FLAT_DIR)/shift_SS)
+	$(call RUN_flat_timing,shift,FF,$(call FLAT_LIBS,FF),$(FLAT_DIR)/shift_FF)
+	@grep -hE '^flat' $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log $(FLAT_DIR)/shift_SS.log $(FLAT_DIR)/shift_FF.log
+	@! grep -q '^exit status' $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log $(FLAT_DIR)/shift_SS.log $(FLAT_DIR)/shift_FF.log
