@@ -52,3 +52,19 @@ define RUN_simulation
 	  $(if $(filter 1,$(6)),-nospecify) --threads $(CHECK_THREADS) --build-threads $(CHECK_THREADS) \
 	  > $(2)/simulation.log 2>&1 || echo "exit status $$?" >> $(2)/simulation.log
 endef
+
+# ==================================================================
+# Flat timing
+# ==================================================================
+
+# $(1) mode, $(2) corner, $(3) libraries, $(4) report stem
+define RUN_flat_timing
+	$(call require_tool,flat-timing,$(CHECK_PNR_EXE))
+	FLAT_MODE=$(1) FLAT_CORNER=$(2) FLAT_LIBS="$(3)" FLAT_REPORT=$(4) \
+	FLAT_SDC=$(PROJECT_DIR)/constraints/wickham_rtu_$(1).sdc \
+	FLAT_TOP_NETLIST=$(FLAT_TOP)/layout/final.v FLAT_TOP_SPEF=$(FLAT_TOP)/parasitics/$(2).spef \
+	FLAT_SLICE_NETLIST=$(FLAT_SLICE)/layout/final.v FLAT_SLICE_SPEF=$(FLAT_SLICE)/parasitics/$(2).spef \
+	FLAT_INSERTION_LIMIT=595 FLAT_SKEW_LIMIT=100 \
+	  $(CHECK_PNR_EXE) -threads $(CHECK_THREADS) -exit $(PROJECT_DIR)/scripts/flat_timing.tcl \
+	  > $(4).log 2>&1 || echo "exit status $$?" >> $(4).log
+endef
