@@ -30,7 +30,7 @@ sdc  = ["constraints/wickham_rtu_shift.sdc"]
 name = "rtu_slice"
 lef  = "$slice_views/rtu_slice.lef"
 gds  = "build/flow/rtu_slice/results/6_final.gds"
-lib  = { slow = "$slice_views/rtu_slice_slow.lib", fast = "$slice_views/rtu_slice_fast.lib" }
+lib  = { slow = "$slice_views/rtu_slice_slow.lib", typical = "$slice_views/rtu_slice_typical.lib", fast = "$slice_views/rtu_slice_fast.lib" }
 
 [[macro]]
 name = "fakeram_256x64"
