@@ -531,10 +531,21 @@ module rtu_allocator
     end
   end
 
+  // Checks start once rst_n has been low for four cycles in a row,
+  // since a random power-up state can pulse it low for fewer. These
+  // two-state variables start at 0 in simulation and are not built.
+  bit [3:0] reset_history;
+  bit       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], ~rst_n};
+    checking      <= checking | (reset_history == 4'hF);
+  end
+
   // window bound, marks only on lines that the residue holds, and
   // nothing behind a stop line
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (residue <= 7'd48 || residue == 7'd64)
         else $error("rtu_allocator: residue %0d out of range", residue);
       assert (!slot_last[1] && !slot_stop[1] || residue > 7'd32)

@@ -332,9 +332,20 @@ module rtu_chunk
 
   assign chunk_data = {~chunk_upper_low, 1'b0, ~chunk_zero_low};
 
+  // Checks start once rst_n has been low for four cycles in a row,
+  // since a random power-up state can pulse it low for fewer. These
+  // two-state variables start at 0 in simulation and are not built.
+  bit [3:0] reset_history;
+  bit       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], ~rst_n};
+    checking      <= checking | (reset_history == 4'hF);
+  end
+
   // constant bits that have no register
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (chunk[1] == 1'b0)
         else $error("rtu_chunk: bit 1 of a chunk is set");
       for (int l = 0; l < LANES; l++)

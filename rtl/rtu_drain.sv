@@ -587,10 +587,21 @@ module rtu_drain
 
   assign blocks_ready = ready_count + 6'(offer_counted);
 
+  // Checks start once rst_n has been low for four cycles in a row,
+  // since a random power-up state can pulse it low for fewer. These
+  // two-state variables start at 0 in simulation and are not built.
+  bit [3:0] reset_history;
+  bit       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], ~rst_n};
+    checking      <= checking | (reset_history == 4'hF);
+  end
+
   // The funnel grants a new burst only while drain_lines is nonzero,
   // and the last close of a trace is at the latest in its start cycle.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (!(header_grant && !offer_valid))
         else $error("rtu_drain: first grant of a burst without an offer");
       assert (!(ring_start && range_open && !close))

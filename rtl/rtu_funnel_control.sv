@@ -71,6 +71,7 @@ module rtu_funnel_control
   logic [4:0]              granted;
 
   logic                    expect_header;
+  logic                    header_written;
   logic                    discard;
   logic [3:0]              arrival_line;
   logic [SLICES-1:0][15:0] discarded;
@@ -216,9 +217,20 @@ module rtu_funnel_control
     end
   end
 
+  // Checks start once rst_n has been low for four cycles in a row,
+  // since a random power-up state can pulse it low for fewer. These
+  // two-state variables start at 0 in simulation and are not built.
+  bit [3:0] reset_history;
+  bit       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], ~rst_n};
+    checking      <= checking | (reset_history == 4'hF);
+  end
+
   // every beat arrives within the round trip of the last grant
   always_ff @(posedge clk) begin
-    if (rst_n && arrival_valid) begin
+    if (checking && rst_n && arrival_valid) begin
       assert (since_grant <= 4'(ROUND_TRIP))
         else $error("rtu_funnel_control: beat later than the round trip");
     end
@@ -297,24 +309,43 @@ module rtu_funnel_control
   assign header_sum   = 18'(lost_base) + 18'(arrival_data[47:32]) + 18'(settled);
   assign header_total = header_sum[17:16] != 2'd0 ? 16'hFFFF : header_sum[15:0];
 
-  assign write_valid = arrival_valid && !paused;
-  assign write_data  = expect_header ? {arrival_data[255:48], header_total, arrival_data[31:3], arrival_slice}
-                                     : arrival_data;
+  // The beat is registered before the FIFO write, because the header
+  // count and the fan-out to the FIFO entries do not fit in one cycle.
+  // The data register has no reset, since write_valid qualifies it. A
+  // hold that begins while a beat waits here clears the write pointer,
+  // so that beat is dropped as if it were already in the FIFO.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid    <= 1'b0;
+      header_written <= 1'b0;
+    end else begin
+      write_valid    <= arrival_valid && !paused;
+      header_written <= arrival_valid && expect_header;
+    end
+  end
 
-  // A discarded header keeps its count for the next one.
+  always_ff @(posedge clk) begin
+    write_data <= expect_header ? {arrival_data[255:48], header_total, arrival_data[31:3], arrival_slice}
+                                : arrival_data;
+  end
+
+  // A discarded header keeps its count for the next one. The count is
+  // taken from the register stage, a cycle after the header. The
+  // slice's next header comes at least three cycles after this one and
+  // reads the count a cycle ahead, so it sees the update.
   always_ff @(posedge clk) begin
     for (int s = 0; s < SLICES; s++) begin
       if (!rst_n) begin
         discarded[s] <= 16'd0;
-      end else if (arrival_valid && expect_header && arrival_slice == 3'(s)) begin
-        discarded[s] <= paused ? header_total : 16'd0;
+      end else if (header_written && write_data[2:0] == 3'(s)) begin
+        discarded[s] <= write_valid ? 16'd0 : write_data[47:32];
       end
     end
   end
 
   // a header never follows a beat of its own slice at once
   always_ff @(posedge clk) begin
-    if (rst_n && arrival_valid && expect_header) begin
+    if (checking && rst_n && arrival_valid && expect_header) begin
       assert (!($past(arrival_valid) && $past(arrival_slice) == arrival_slice))
         else $error("rtu_funnel_control: header of slice %0d right after its last beat", arrival_slice);
     end

@@ -92,9 +92,20 @@ module rtu_funnel_stop #(
     west_data <= ({256{north_valid}} & north_data) | ({256{south_valid}} & south_data) | ({256{east_valid}} & east_data);
   end
 
+  // Checks start once rst_n has been low for four cycles in a row,
+  // since a random power-up state can pulse it low for fewer. These
+  // two-state variables start at 0 in simulation and are not built.
+  bit [3:0] reset_history;
+  bit       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], ~rst_n};
+    checking      <= checking | (reset_history == 4'hF);
+  end
+
   // one beat at a time
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (32'(north_valid) + 32'(south_valid) + 32'(east_valid) <= 1)
         else $error("rtu_funnel_stop: beats meet at column %0d", COLUMN);
     end

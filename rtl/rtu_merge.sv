@@ -55,10 +55,21 @@ module rtu_merge
       residue <= residue_next;
   end
 
+  // Checks start once rst_n has been low for four cycles in a row,
+  // since a random power-up state can pulse it low for fewer. These
+  // two-state variables start at 0 in simulation and are not built.
+  bit [3:0] reset_history;
+  bit       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], ~rst_n};
+    checking      <= checking | (reset_history == 4'hF);
+  end
+
   // The OR above relies on zero bytes past the chunk and past the
   // residue. An offset of 64 follows a flush, whose padding is zero.
   always_ff @(posedge clk) begin
-    if (rst_n) begin
+    if (checking && rst_n) begin
       assert (8'(chunk_offset) + 8'(chunk_len) <= 8'(WINDOW_BYTES))
         else $error("rtu_merge: chunk passes the end of the window");
       assert (chunk_offset <= 7'd64)

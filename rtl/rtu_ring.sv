@@ -142,4 +142,27 @@ module rtu_ring
   assign table_valid  = entry_valid[table_block];
   assign table_offset = entry_offset[table_block];
 
+  // ----------------------------------------------------------------
+  // checks
+  // ----------------------------------------------------------------
+
+  // Checks start once rst_n has been low for four cycles in a row,
+  // since a random power-up state can pulse it low for fewer. These
+  // two-state variables start at 0 in simulation and are not built.
+  bit [3:0] reset_history;
+  bit       checking;
+
+  always_ff @(posedge clk) begin
+    reset_history <= {reset_history[2:0], ~rst_n};
+    checking      <= checking | (reset_history == 4'hF);
+  end
+
+  // one access a cycle at each SRAM
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
+      assert (!(write_valid && read_en && write_line[8] == read_line[8]))
+        else $error("rtu_ring: read and write of half %0d in one cycle", read_line[8]);
+    end
+  end
+
 endmodule

@@ -28,10 +28,4 @@ module rtu_sram (
     .rd_out  (read_data)
   );
 
-  // one access a cycle; enables are unknown until the first reset edge
-  always_ff @(posedge clk) begin
-    assert (!(write_en === 1'b1 && read_en === 1'b1))
-      else $error("rtu_sram: read and write in one cycle");
-  end
-
 endmodule

@@ -156,9 +156,20 @@ module rtu_trace_fifo (
 
   assign read_pointer = gray_to_binary(read_gray_seen);
 
+  // Checks start once trace_rst_n has been low for four cycles in a row,
+  // since a random power-up state can pulse it low for fewer. These
+  // two-state variables start at 0 in simulation and are not built.
+  bit [3:0] reset_history;
+  bit       checking;
+
+  always_ff @(posedge clk_trace) begin
+    reset_history <= {reset_history[2:0], ~trace_rst_n};
+    checking      <= checking | (reset_history == 4'hF);
+  end
+
   // credits bound the entries in use
   always_ff @(posedge clk_trace) begin
-    if (trace_rst_n && write_valid && !write_clear) begin
+    if (checking && trace_rst_n && write_valid && !write_clear) begin
       assert (5'(write_pointer - read_pointer) < 5'd16)
         else $error("rtu_trace_fifo: write into a full FIFO");
     end
