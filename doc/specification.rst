@@ -448,10 +448,11 @@ ignores that slice's ``drain_lines`` for its round trip plus 2 cycles
 adds to its lost count the lines that it discarded for that slice (9.4).
 
 The trace FIFO has 16 entries with Gray pointers crossing through
-``rtu_sync``. Its credit loop, from a grant to the return of the freed
-credit, is about 13 cycles for column 0 and about 20 for column 3, so a
-far slice is drained at about 0.8 beats a ``clk_trace`` cycle (about
-0.9 beats a nanosecond) and a near one at the fabric's full rate. Its read side
+``rtu_sync``. Beats are written to the FIFO from a register after the
+controller. Its credit loop, from a grant to the return of the freed
+credit, is about 14 cycles for column 0 and about 21 for column 3, so a
+far slice is drained at about 0.95 beats a nanosecond (testbench run
+``test=fifo``) and a near one at the fabric's full rate. Its read side
 drives ``trace_valid`` and ``trace_data`` from registers on
 ``clk_fabric``, and a beat moves when both ``trace_valid`` and
 ``trace_ready`` are high.

@@ -43,8 +43,16 @@ export FAST_LIB_FILES   = $(BC_NLDM_LIB_FILES) $(SLICE_FAST_LIB)
 export ADDITIONAL_LEFS  = $(SLICE_LEF)
 export ADDITIONAL_LIBS  = $(SLICE_SLOW_LIB)
 
-# DFFHQx4 has no scan twin, and the x1p and xp cells crowd pins.
-export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+# the routed slice's own GDS goes into the top's
+export ADDITIONAL_GDS   = $(SLICE_BUILD)/results/6_final.gds
+
+# DFFHQx4 has no scan twin, and the x1p and xp cells crowd pins. Scan
+# flops and clock gates are LVT, as the clock tree, once swapped in.
+DONT_USE_LIBRARY        = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* DLL*
+export DONT_USE_CELLS   = $(DONT_USE_LIBRARY) \
+                          DFFHQN*_ASAP7_75t_R DFFHQN*_ASAP7_75t_SL \
+                          SDFH*_ASAP7_75t_R SDFH*_ASAP7_75t_SL \
+                          ICG*_ASAP7_75t_R ICG*_ASAP7_75t_SL
 
 # ==================================================================
 # Synthesis
@@ -54,7 +62,7 @@ export DONT_USE_CELLS   = *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFL* DFFASR* DHL* D
 # instances. It comes last, because the first library sets the units.
 export SYNTH_VT        = LVT RVT SLVT
 export SYNTH_LIB_FILES = $(foreach vt,$(SYNTH_VT),$(call SS_LIBS,$(vt))) $(SLICE_SLOW_LIB)
-export SYNTH_DONT_USE  = $(DONT_USE_CELLS) SDF*
+export SYNTH_DONT_USE  = $(DONT_USE_LIBRARY) SDF*
 
 # ==================================================================
 # Floorplan
@@ -63,6 +71,7 @@ export SYNTH_DONT_USE  = $(DONT_USE_CELLS) SDF*
 # The die, the core and the slice places follow from the slice outline
 # (geometry.tcl), so die.tcl sets DIE_AREA and CORE_AREA.
 export PRE_FLOORPLAN_TCL    = $(DESIGN_DIR)/die.tcl
+export POST_FLOORPLAN_TCL   = $(DESIGN_DIR)/floorplan.tcl
 export MACRO_PLACEMENT_TCL  = $(DESIGN_DIR)/macros.tcl
 export POST_MACRO_PLACE_TCL = $(DESIGN_DIR)/pins.tcl
 export PDN_TCL              = $(DESIGN_DIR)/pdn.tcl
@@ -93,6 +102,11 @@ export PRE_GLOBAL_PLACE_TCL   = $(DESIGN_DIR)/west.tcl
 export DONT_BUFFER_PORTS      = 1
 export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/ports.tcl
 
+# files that the hooks source, for the stamps of their stages
+STAGE_FILES_floorplan = $(DESIGN_DIR)/geometry.tcl $(PROJECT_DIR)/tools/net_layers.tcl
+STAGE_FILES_place     = $(DESIGN_DIR)/geometry.tcl
+STAGE_FILES_cts       = $(DESIGN_DIR)/scan.tcl
+
 # ==================================================================
 # Clock tree
 # ==================================================================
@@ -106,9 +120,35 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 # SLVT buffers, as in the slice: picked from the libraries they came
 # out RVT, 395 to 636 ps deep with 241 ps of skew. The top keeps 40 ps
 # of the 100 ps skew limit, the slices 60.
+#
+# Leaves are held to 16 sinks within 18 um. Unbounded, leaves took up
+# to 34 flops and long wires, whose latency moved at global route
+# against that of the slices' clock pins: the repair there then put
+# 1,658 hold buffers on the paths from the slices into the funnel and
+# register stops. 768 smaller leaves in place of 250 cost 518 cells.
 CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
+                  -sink_clustering_size 16 -sink_clustering_max_diameter 18 \
                   -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
+
+# ==================================================================
+# Routing
+# ==================================================================
+
+# The stock repair at global route is left out, and the hook repairs
+# timing alone (CTS_SDC_FILE names its constraints too). Its design
+# repair buffered 4,157 nets along the spine for sharper edges against
+# coupling, which no limit asks for: 4,209 buffers, and 784 hold
+# buffers behind them, took the top from 29,474 to 34,178 cells, over
+# its ceiling of 30,000.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/route.tcl
+
+# ==================================================================
+# Final
+# ==================================================================
+
+export PRE_FINAL_REPORT_TCL    = $(DESIGN_DIR)/final.tcl
 
 # ==================================================================
 # Checks

@@ -64,7 +64,7 @@ if {$plan(lane_errors) > 0} {
 }
 
 # ==================================================================
-# West edge
+# West and east edges
 # ==================================================================
 
 # Slots alternate between M4 and M6, each every 0.192 um (four M4
@@ -84,14 +84,36 @@ proc bus_bits {name} {
   return $bits
 }
 
-proc place_west {pins first} {
+proc place_edge {pins first {x 0}} {
   upvar slots slots
   foreach pin $pins {
     lassign [lindex $slots $first] y layer
-    place_pin -pin_name $pin -layer $layer -location [list 0 $y] -force_to_die_boundary
+    place_pin -pin_name $pin -layer $layer -location [list $x $y] -force_to_die_boundary
     incr first
   }
 }
+
+# A slice's scan ports go to the edge nearer its scan pins: the west
+# edge for the two west columns, the east edge for the two east ones.
+# From the west edge the east slices' chains ran up to 560 um of the
+# spine, against the 450 um that the slice's scan budget allows, and
+# missed setup in functional mode by up to 124 ps.
+set east_scan {}
+foreach slice $plan(slices) {
+  set box [$slice getBBox]
+  if {([plan_um [$box xMin]] + [plan_um [$box xMax]]) / 2 < $plan(die_width) / 2} {
+    continue
+  }
+  foreach iterm [$slice getITerms] {
+    if {![regexp {^scan_(in|out)\[} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    foreach bterm [[$iterm getNet] getBTerms] {
+      lappend east_scan [$bterm getName]
+    }
+  }
+}
+set east_scan [lsort -dictionary $east_scan]
 
 # The trace output faces the FIFO at the height of the spine, with the
 # configuration above it and the fabric clock and reset below. Scan
@@ -101,7 +123,12 @@ set trace_pins  [concat trace_valid [bus_bits trace_data] trace_ready]
 set config_pins [concat cfg_in_valid [bus_bits cfg_in_data] cfg_in_ready \
   cfg_out_valid [bus_bits cfg_out_data] cfg_out_ready]
 set fabric_pins {clk_fabric rst_fabric_n}
-set scan_pins   [concat rst_trace_n scan_en [bus_bits scan_in] [bus_bits scan_out]]
+set scan_pins   {}
+foreach pin [concat rst_trace_n scan_en [bus_bits scan_in] [bus_bits scan_out]] {
+  if {$pin ni $east_scan} {
+    lappend scan_pins $pin
+  }
+}
 
 set gap 8
 set spine_middle [expr {$plan(spine_y) + $plan(spine) / 2}]
@@ -115,11 +142,14 @@ if {$scan_first < 1} {
   utl::error FLW 223 "the west edge is too short for its pins"
 }
 
-place_west $trace_pins  $trace_first
-place_west $config_pins $config_first
-place_west $fabric_pins $fabric_first
-place_west $scan_pins   $scan_first
-place_west clk_trace    0
+place_edge $trace_pins  $trace_first
+place_edge $config_pins $config_first
+place_edge $fabric_pins $fabric_first
+place_edge $scan_pins   $scan_first
+place_edge clk_trace    0
+
+# east-edge scan ports, centred on the spine
+place_edge $east_scan [expr {$middle_slot - [llength $east_scan] / 2}] $plan(die_width)
 
 # ==================================================================
 # Every port placed

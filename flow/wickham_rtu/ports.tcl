@@ -19,6 +19,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 
+# The west column's region has served once global placement is done.
+# Cells of no group are kept out of a region, so it goes before the
+# port buffers: left in place, it pushed the buffers of the west pins,
+# the clock leaves of the FIFO and the repair buffers into the end of
+# the spine, where 1,481 nets then crossed the column's edge.
+foreach group [$block getGroups] {
+  odb::dbGroup_destroy $group
+}
+foreach region [$block getRegions] {
+  odb::dbRegion_destroy $region
+}
+
 buffer_ports
 
 lassign [lmap value $plan(core) {expr {round($value * $dbu)}}] core_lx core_ly core_ux core_uy
