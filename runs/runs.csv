@@ -17,3 +17,12 @@ top_place_slice_placed,place,-178.4,-1556.2,23.4,,,3882,26496
 top_place_slice_final,place,-153.9,-5863.2,9.2,,,3955,27077
 top_cts_rvt_tree,cts,-117.7,,-16.5,,,,
 top_cts_slvt_tree,cts,-124.1,-1191.4,12.4,,,3924,27338
+top_scan_place_stitch,cts,-120.1,-798.8,5.4,,,4777,31346
+top_scan_wires_m6m7,cts,10.7,0.0,10.4,,,4601,29202
+top_route_column_congestion,route,,,,139339,,4548,28885
+top_route_region_congestion,route,,,,9059,,4666,29664
+top_route_stock_repair,route,29.9,0.0,10.8,0,0,4983,34178
+top_route_grt_hold,route,-12.2,-17.7,11.5,0,0,4888,32351
+top_route_west_scan_ports,route,-9.4,-9.4,9.6,0,0,4596,28935
+top_route_east_scan_ports,route,15.9,0.0,8.7,0,0,4611,28786
+top_final_east_scan_ports,final,15.9,0.0,8.7,0,0,4611,28786

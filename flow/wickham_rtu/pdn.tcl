@@ -23,7 +23,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 10.8 -offset 2.0
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 5.4  -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 add_pdn_stripe -grid core -layer M9 -width 1.6   -spacing 1.6   -pitch 10.8 -offset 2.0
 
@@ -42,6 +42,10 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # ==================================================================
 
 # Each slice brings its supply out as M6 straps across its width. The
-# top's M7 straps cross every one of them and drop vias there.
+# top's M7 straps cross every one of them and drop vias there. They
+# stand every 5.4 um for each rail: the drop analysis feeds a slice's
+# current into the middle of its M6 straps (0.288 um, 1.3 ohm/um), and
+# with M7 every 10.8 um the last 3.4 um of M6 to the nearest strap put
+# the slices at 16.7 mV, 2.4% against the top's 2%.
 define_pdn_grid -name slice -voltage_domains CORE -macro -default -halo {2.16 2.16 2.16 2.16}
 add_pdn_connect -grid slice -layers {M6 M7} -cut_pitch {0.078 0.078}

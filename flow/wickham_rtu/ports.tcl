@@ -71,3 +71,28 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 230 "$count port buffers placed at their pins"
+
+# ==================================================================
+# Port buffers kept
+# ==================================================================
+
+# Sign-off wants a buffer at every port that switches. The setup
+# repair after the tree took out the lone buffers behind cfg_in_valid
+# and cfg_out_ready (one of them put in by the timing-driven placer),
+# so the single buffer at each port is kept from the repairs.
+set kept {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+    continue
+  }
+  set cells {}
+  foreach iterm [$net getITerms] {
+    lappend cells [$iterm getInst]
+  }
+  if {[llength $cells] == 1 && [string match "BUF*" [[[lindex $cells 0] getMaster] getName]]} {
+    lappend kept [[lindex $cells 0] getName]
+  }
+}
+set_dont_touch [get_cells $kept]
+utl::info FLW 232 "[llength $kept] port buffers kept from the repairs"
