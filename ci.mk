@@ -10,9 +10,9 @@ CI_CORES    ?= 8
 
 ci: ci-function ci-flow ci-early
 
-# lock, design, testbench and coverage on the RTL
+# lock, design, testbench, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/wickham_rtu.toml --only lock,design,bench,coverage -j $(CI_CORES) \
+	signoff run signoff/wickham_rtu.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_function
 
 # constraints and taps of the placed slice, and of the top's netlist
