@@ -104,7 +104,7 @@ export POST_GLOBAL_PLACE_TCL  = $(DESIGN_DIR)/ports.tcl
 
 # files that the hooks source, for the stamps of their stages
 STAGE_FILES_floorplan = $(DESIGN_DIR)/geometry.tcl $(PROJECT_DIR)/tools/net_layers.tcl
-STAGE_FILES_place     = $(DESIGN_DIR)/geometry.tcl
+STAGE_FILES_place     = $(DESIGN_DIR)/geometry.tcl $(PROJECT_DIR)/tools/port_buffers.tcl
 STAGE_FILES_cts       = $(DESIGN_DIR)/scan.tcl
 
 # ==================================================================
@@ -121,11 +121,10 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 # out RVT, 395 to 636 ps deep with 241 ps of skew. The top keeps 40 ps
 # of the 100 ps skew limit, the slices 60.
 #
-# Leaves are held to 16 sinks within 18 um. Unbounded, leaves took up
-# to 34 flops and long wires, whose latency moved at global route
-# against that of the slices' clock pins: the repair there then put
-# 1,658 hold buffers on the paths from the slices into the funnel and
-# register stops. 768 smaller leaves in place of 250 cost 518 cells.
+# Leaves are held to 16 sinks within 18 um, which keeps the slew at
+# the registers at 36 ps (slow corner, estimated) against 46 ps with
+# up to 34 sinks a leaf, and their short wires read alike before and
+# after routing. About 800 leaves in place of 250 cost some 550 cells.
 CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
                   -sink_clustering_size 16 -sink_clustering_max_diameter 18 \

@@ -31,7 +31,10 @@ foreach region [$block getRegions] {
   odb::dbRegion_destroy $region
 }
 
-buffer_ports
+# Port buffers start LVT, as the repairs left most of them. Chosen by
+# the tool they were SLVT, 8,556 of them, and held so, SLVT rose to
+# 36.6% of the top's cells against 35%.
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 
 lassign [lmap value $plan(core) {expr {round($value * $dbu)}}] core_lx core_ly core_ux core_uy
 
@@ -79,20 +82,8 @@ utl::info FLW 230 "$count port buffers placed at their pins"
 # Sign-off wants a buffer at every port that switches. The setup
 # repair after the tree took out the lone buffers behind cfg_in_valid
 # and cfg_out_ready (one of them put in by the timing-driven placer),
-# so the single buffer at each port is kept from the repairs.
-set kept {}
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
-    continue
-  }
-  set cells {}
-  foreach iterm [$net getITerms] {
-    lappend cells [$iterm getInst]
-  }
-  if {[llength $cells] == 1 && [string match "BUF*" [[[lindex $cells 0] getMaster] getName]]} {
-    lappend kept [[lindex $cells 0] getName]
-  }
-}
-set_dont_touch [get_cells $kept]
-utl::info FLW 232 "[llength $kept] port buffers kept from the repairs"
+# so the repairs are told to keep one buffer at each port. Held
+# unchanged instead, the record buffers could not be sized, and a
+# record bit missed setup by 4.7 ps.
+source $::env(PROJECT_DIR)/tools/port_buffers.tcl
+keep_port_buffers

@@ -201,9 +201,8 @@ proc remove_unloaded {net} {
 }
 
 # Each chain port gets a buffer of its own at its pin, which sign-off
-# asks of every port that switches, kept from the repairs. The ports
-# had none, since they were open or tied low when the ports were
-# buffered.
+# asks of every port that switches. The ports had none, since they
+# were open or tied low when the ports were buffered.
 proc port_buffer {block bterm} {
   set name [string map {[ _ ] ""} [$bterm getName]]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx4_ASAP7_75t_L] "${name}_buffer"]
@@ -231,7 +230,6 @@ proc port_buffer {block bterm} {
   set y [expr {min(max(([$box yMin] + [$box yMax] - $height) / 2, [$core yMin]), [$core yMax] - $height)}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  set_dont_touch [get_cells [$buffer getName]]
   return [expr {[$bterm getIoType] eq "INPUT" ? $inner : $outer}]
 }
 
@@ -312,6 +310,9 @@ proc size_scan_repeaters {block} {
   }
   set resized 0
   foreach inst $repeaters {
+    if {[$inst isDoNotTouch]} {
+      continue
+    }
     if {[regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive] && $drive < 8} {
       replace_cell [$inst getName] BUFx8_ASAP7_75t_SL
       incr resized
