@@ -45,6 +45,14 @@ record layout is given in the specification, section 3.
 hits a selected breakpoint is valid at the pins, and stays high until a
 resume write to ``HALT`` (section 4.2) takes effect.
 
+``halt_req[c]`` gates core ``c``'s clock: high in cycle ``n``, it
+suppresses the core's clock edge at the end of cycle ``n``, and the core
+keeps showing the records of cycle ``n``. The design therefore ignores
+``rec<c>_valid`` in every cycle that follows a cycle with ``halt_req[c]``
+high: records shown then are neither traced nor compared. A core that
+is not gated this way must not retire records in those cycles, since
+they are lost.
+
 1.3 Configuration
 -----------------
 
@@ -123,6 +131,12 @@ configuration packet during a fabric reset     Not affected.
 two flush requests in one cycle                Served as one flush.
 stop hit and flush request in one cycle        Served as the stop.
 flush request while the writer is idle         Dropped.
+flush request in stream mode while the other   The residue is padded, the writer stays in its half and a close
+half still has a ready block                   is pending; the half closes once the other half has drained,
+                                               or when the writer leaves it after line 255.
+halt and a record hit held by the halted       The held record is ignored from the cycle after ``halt_req``
+core                                           rises, so it is traced once and raises no new hit after a
+                                               resume.
 =============================================  ===============================================================
 
 4 Registers

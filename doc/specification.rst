@@ -107,6 +107,15 @@ Field              Bits         Meaning
 ``vector``         257:249      exception or interrupt vector
 =================  ===========  =================================================
 
+A core's clock is gated by its ``halt_req``: ``halt_req`` high in cycle
+``n`` suppresses the core's clock edge at the end of cycle ``n``, so the
+core's outputs keep the records of cycle ``n``, lane valids included,
+for as long as it stays halted. The slice therefore takes the lanes of a
+cycle only when ``halt_req`` was low in the cycle before. Lanes shown in
+a cycle that follows a cycle with ``halt_req`` high repeat records
+already taken, and are ignored by the trace and by the comparators
+alike (5.9).
+
 4 Trace stream
 ==============
 
@@ -151,8 +160,9 @@ nonzero byte (0 when the field equals its base). The delta bytes are the
 low bytes of the XOR.
 
 Both bases are 0 after a trace start (section 5.6), and the first chunk
-of a trace carries a sync packet with them, so a decoder that joins at
-any block needs nothing from before it. A base is kept across an
+of a trace carries a sync packet with them. Every later sync packet
+carries the bases that the records after it are coded against, so a
+decoder that joins at a block's sync packet needs nothing from before it. A base is kept across an
 overflow, because the decoder holds the same record. Records that are
 dropped never change a base.
 
@@ -170,12 +180,16 @@ The ring holds 512 lines of 32 bytes in two halves. Line ``i`` is in half
 half holds bytes ``8k+7:8k`` of the line. The ring is divided into 32
 blocks of 16 lines, block ``b`` holding lines ``16b`` to ``16b+15``.
 
-When the writer first places a packet in a block, a sync packet comes
-first. Its byte offset within the block (0 to 511) is kept in a side
-table of 32 entries, one for each block. An entry is marked invalid when
-the writer enters its block and valid when the block's sync packet is
-placed. When both happen to one block in one cycle, the entry becomes
-valid. A decoder can start at any block whose entry is valid.
+Each block gets at most one sync packet, at the start of the first
+chunk placed in the block that has room for it besides its records
+(5.2). The sync packet's byte offset within the block (0 to 511) is kept
+in a side table of 32 entries, one for each block. An entry is marked
+invalid when the writer enters its block and valid when the block's sync
+packet is placed. When both happen to one block in one cycle, the entry
+becomes valid. A decoder can start at the sync packet of any block whose
+entry is valid; the packets ahead of it in that block are decoded only
+from an earlier block. A block whose records left no room for a sync
+packet has an invalid entry, and a decoder starts at a later block.
 
 5 Slice
 =======
@@ -221,21 +235,29 @@ chunk by the following rules, in this order.
 
 1. The room of the cycle is 48 bytes while ``r`` is at most 32, and
    ``80 - r`` above that. ``r`` reaches 64 only after a flush.
-2. A sync packet (13 bytes) leads the chunk when there is a valid lane or
-   a pending timestamp and the block of the write position (the line
-   being filled) has had no sync since the writer entered it.
+2. The first chunk of a trace, the first cycle after a trace start with
+   a valid lane or a pending timestamp, is led by a sync packet (13
+   bytes), which takes its room before the lanes.
 3. If all valid lanes fit in the room left, all are taken. Otherwise the
    valid lanes are taken in order while they fit with 2 bytes left for an
    overflow packet, which follows them and counts the valid lanes not
    taken. The core is never stalled.
-4. A pending timestamp is placed after the sync packet when it fits in
-   what remains. It never causes an overflow. A timestamp becomes pending
-   at a trace start, after an overflow and at each ``ts_sync``. It holds
-   the ``ts_value`` that the slice registered with the cycle's records.
-5. The chunk length ``n`` is the sum of its packets. A line is emitted
+4. Otherwise a sync packet is pending while the block of the write
+   position (the line being filled) has had none since the writer
+   entered it. A pending sync packet leads the chunk when there is a
+   valid lane or a pending timestamp, every valid lane is taken, no
+   overflow packet is due, and the lanes and the sync packet fit in the
+   room together. It never causes an overflow, and it waits, in the
+   block or in the blocks that follow, for a cycle with room.
+5. A pending timestamp is placed after the sync packet when it fits in
+   what remains after every packet of rules 2 to 4. It never causes an
+   overflow. A timestamp becomes pending at a trace start, after an
+   overflow and at each ``ts_sync``. It holds the ``ts_value`` that the
+   slice registered with the cycle's records.
+6. The chunk length ``n`` is the sum of its packets. A line is emitted
    when ``r + n >= 32``, and ``r`` becomes ``r + n - 32``. Otherwise
    ``r`` becomes ``r + n``.
-6. In a flush cycle (5.5), ``r`` is then rounded up to a multiple of 32
+7. In a flush cycle (5.5), ``r`` is then rounded up to a multiple of 32
    (0, 32 or 64). The padded lines leave one a cycle in the following
    cycles, in which the rules above apply as usual.
 
@@ -243,11 +265,15 @@ Because the room never lets the window exceed 80 bytes, at most one line
 is emitted a cycle, and ``r`` never exceeds 48 outside a flush. A record
 of up to 35 bytes fits after any cycle with no chunk.
 
-Four records a cycle are sustained while their chunks average at most
-``32 - 13/16 - 7/2^shift`` bytes a cycle, the second term being the sync
-packet of every block and the third the timestamp of each ``ts_sync``
-(``TS_SYNC.shift``). A timestamp that waits for room can wait for as
-long as the records fill it.
+Four records a cycle are taken without loss while their packets need at
+most 32 bytes in each cycle. The only packets that take room ahead of
+the records are the sync packet of a trace start and an overflow packet,
+so with records of at most 32 bytes a cycle ``r`` stays at most 48 and
+the room at least 32: no record is dropped, whatever the sync and
+timestamp packets that wait. These take only the room that the records
+leave, so while the records need 32 bytes in every cycle, blocks go
+without a sync packet and timestamps wait, for as long as the records
+fill the room.
 
 5.3 Merge and ring write
 ------------------------
@@ -301,6 +327,23 @@ otherwise. A flush that writes no line closes the half in the same way
 when the half holds written lines, and does nothing when the writer is
 at line 0 of a half. In circular mode the writer goes on at the next
 line.
+
+In stream mode a flush requested by ``halt_in`` or by ``CTRL.flush``
+closes the half only when the other half has no ready block, since
+entering a half that is still ready drops its lines (5.4). While the
+other half has a ready block, the flush pads the residue as usual but
+the writer goes on at the next line of the same half, and a close is
+pending. The pending close is served as a flush of its own in the first
+active cycle in which the other half has no ready block, and that flush
+closes the half as above. The allocator counts the other half as ready
+from the cycle in which the writer leaves it until the back reports
+that half drained (``half_ready``, section 10), so no report older than
+the leave is believed. A pending close ends when the writer leaves the
+half after line 255, which is the usual change of half, and at a trace
+start. A flush by a stop or by trace disable closes the half at once,
+since writing ends after it, and ends a pending close. The lines of a
+closed half go out in order after those of the other half, so the trace
+up to a halt reaches the funnel no later than with an immediate close.
 
 A comparator with the stop action that hits on a valid lane while the
 writer is active makes that cycle a flush cycle, and the last line of
@@ -400,6 +443,15 @@ Comparators work whether tracing is enabled or not.
 north edge and drives ``halt_req``. A rising ``halt_in`` requests a
 flush.
 
+Because ``halt_req`` gates the core's clock (section 3), a register holds
+``halt_req`` for one more cycle, and the input registers of S0 take the
+lane valids of a cycle only while that register is low. The held records
+of a halted core are thus taken once: they are neither traced again nor
+compared again, so a held record that matches a comparator does not set
+``bp_hit`` again after a resume write. The first lanes taken after a
+resume are those of the cycle after the first cycle with ``halt_req``
+low.
+
 6 Latency budget
 ================
 
@@ -407,7 +459,9 @@ A record valid at the pins in cycle 0 is registered at S0 (edge 1),
 compared in S1 (edge 2), registered in ``bp_hit`` (edge 3), combined in
 the top's matrix register (edge 4) and registered in the slice's halt
 register (edge 5). ``halt_req`` is therefore high in cycle 5, against the
-specification's limit of 6 cycles.
+specification's limit of 6 cycles. The core's clock edge at the end of
+cycle 5 is suppressed, so the records retired in cycles 0 to 5 are
+traced and those shown from cycle 6 on are ignored until the resume.
 
 7 Top
 =====
@@ -570,6 +624,15 @@ Signal                 Width   Meaning
 ``enter_write``        1       side-table entry ``enter_block`` becomes invalid
 ``enter_block``        5
 ``dropped``            3       records dropped in this cycle
+=====================  ======  ====================================================
+
+The back drives the front with one signal, from a register.
+
+=====================  ======  ====================================================
+Signal                 Width   Meaning
+=====================  ======  ====================================================
+``half_ready``         2       bit ``h``: half ``h`` holds a ready block (stream
+                               mode), or a burst of that half is in progress
 =====================  ======  ====================================================
 
 11 Sizes
