@@ -13,6 +13,7 @@ module rtu_front
   // records as at the slice pins
   input  logic [LANES-1:0]              rec_valid,
   input  logic [LANES*RECORD_BITS-1:0]  rec_data,
+  input  logic                          halt_held,
 
   // timestamp as at the slice pins
   input  logic [47:0]                   ts_value,
@@ -65,13 +66,20 @@ module rtu_front
   logic [47:0]            s0_ts;
   logic                   s0_ts_sync;
 
+  // A halted core's clock is gated, so it goes on showing the records
+  // of its halt cycle. Lanes are taken only while halt_req was low in
+  // the cycle before, so those records are traced and compared once.
+  logic [LANES-1:0] pin_valid;
+
+  assign pin_valid = rec_valid & {LANES{~halt_held}};
+
   for (genvar l = 0; l < LANES; l++) begin : g_s0_lane
     logic                   record_clock;
     logic [RECORD_BITS-1:0] record;
 
     rtu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (rec_valid[l]),
+      .enable    (pin_valid[l]),
       .scan_en   (scan_en),
       .gated_clk (record_clock)
     );
@@ -91,11 +99,11 @@ module rtu_front
   logic [LANES-1:1] rec_address_first;
 
   for (genvar l = 0; l < LANES; l++) begin : g_pin_flags
-    assign rec_store[l] = rec_valid[l] & |rec_data[l*RECORD_BITS + ST_BE_LSB +: 8];
+    assign rec_store[l] = pin_valid[l] & |rec_data[l*RECORD_BITS + ST_BE_LSB +: 8];
   end
 
   for (genvar l = 1; l < LANES; l++) begin : g_pin_first
-    assign rec_pc_first[l]      = rec_valid[l] & ~|rec_valid[l-1:0];
+    assign rec_pc_first[l]      = pin_valid[l] & ~|pin_valid[l-1:0];
     assign rec_address_first[l] = rec_store[l] & ~|rec_store[l-1:0];
   end
 
@@ -114,7 +122,7 @@ module rtu_front
       s0_address_later <= '0;
       s0_ts_sync       <= 1'b0;
     end else begin
-      s0_valid         <= rec_valid;
+      s0_valid         <= pin_valid;
       s0_store         <= rec_store;
       s0_pc_later      <= rec_pc_first;
       s0_address_later <= rec_address_first;

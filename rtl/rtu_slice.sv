@@ -54,6 +54,8 @@ module rtu_slice
     rst_q <= rst_n;
   end
 
+  // halt_req one cycle late, for the flush of a rising halt_in and to
+  // hold off the lanes that a halted core keeps showing
   logic halt_previous;
   logic flush_write;
   logic flush_request;
@@ -110,6 +112,7 @@ module rtu_slice
     .scan_en       (scan_en),
     .rec_valid     (rec_valid),
     .rec_data      (rec_data),
+    .halt_held     (halt_previous),
     .ts_value      (ts_value),
     .ts_sync       (ts_sync),
     .trace_enable  (trace_enable),
