@@ -122,7 +122,8 @@ module rtu_allocator
   logic             ts_now;
   logic             chunk_wanted;
   logic             carry;
-  logic             need_sync;
+  logic             sync_first;
+  logic             sync_wanted;
 
   assign valid_traced = lane_valid & {LANES{traced}};
   assign valid_now    = valid_traced & {LANES{~stop_held}};
@@ -130,7 +131,12 @@ module rtu_allocator
   assign ts_now       = ts_wanted & ~stop_held;
   assign chunk_wanted = |valid_now | ts_now;
   assign carry        = chunk_wanted & (carried != 4'd0);
-  assign need_sync    = chunk_wanted & (~synced | start_now);
+
+  // The first chunk of a trace opens with a sync packet ahead of its
+  // lanes. Any other sync packet takes only the room that the lanes
+  // leave, and never shares a chunk with an overflow packet.
+  assign sync_first  = chunk_wanted & start_now;
+  assign sync_wanted = chunk_wanted & ~start_now & ~synced & ~carry;
 
   // ================================================================
   // Candidates
@@ -138,16 +144,18 @@ module rtu_allocator
 
   // Candidate (k, t) takes the lanes below k, with an overflow packet
   // behind them when k < 4 or records are carried, and the timestamp
-  // when t is 1. Every figure that follows from the choice is computed
-  // for each candidate, so the loop is a compare, a priority and a
-  // select.
-  localparam int CANDIDATES = 2 * (LANES + 1);
+  // when t is 1. The last two take every lane behind a sync packet,
+  // without and with the timestamp. Every figure that follows from the
+  // choice is computed for each candidate, so the loop is a compare, a
+  // priority and a select.
+  localparam int PLAIN      = 2 * (LANES + 1);
+  localparam int CANDIDATES = PLAIN + 2;
 
   logic [5:0] lanes_below [LANES+1];
-  logic [5:0] sync_bytes;
+  logic [5:0] first_bytes;
 
   assign lanes_below[0] = 6'd0;
-  assign sync_bytes     = need_sync ? 6'(SYNC_BYTES) : 6'd0;
+  assign first_bytes    = sync_first ? 6'(SYNC_BYTES) : 6'd0;
 
   for (genvar k = 1; k <= LANES; k++) begin : g_below
     always_comb begin
@@ -158,38 +166,42 @@ module rtu_allocator
     end
   end
 
-  // room after the sync packet, flush cycles included; 80 - r is
-  // already 48 at r = 32
+  // room after the sync packet of a start, flush cycles included;
+  // 80 - r is already 48 at r = 32
   logic [6:0] room;
   logic [6:0] room_left;
 
   assign room      = (residue[6] | residue[5]) ? 7'd80 - residue : 7'd48;
-  assign room_left = room - 7'(sync_bytes);
+  assign room_left = room - 7'(first_bytes);
 
   logic [CANDIDATES-1:0] fit;
   logic [6:0]            length_of [CANDIDATES];
   logic [7:0]            window_of [CANDIDATES];
 
   for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
-    localparam int K     = c / 2;
+    localparam int K     = c < PLAIN ? c / 2 : LANES;
     localparam int STAMP = c % 2 == 1 ? TIMESTAMP_BYTES : 0;
+    localparam int SYNC  = c < PLAIN ? 0 : SYNC_BYTES;
 
     logic       packet;
     logic [6:0] fixed;
     logic [7:0] limit;
 
-    assign packet       = (K < LANES) | carry;
-    assign fixed        = (packet ? 7'(OVERFLOW_BYTES) : 7'd0) + 7'(STAMP);
+    assign packet       = c < PLAIN && ((K < LANES) | carry);
+    assign fixed        = (packet ? 7'(OVERFLOW_BYTES) : 7'd0) + 7'(STAMP + SYNC);
     assign limit        = 8'(room_left) - 8'(fixed);
     assign fit[c]       = ~limit[7] & (8'(lanes_below[K]) <= limit);
-    assign length_of[c] = 7'(lanes_below[K]) + 7'(sync_bytes) + fixed;
+    assign length_of[c] = 7'(lanes_below[K]) + 7'(first_bytes) + fixed;
     assign window_of[c] = 8'(residue) + 8'(length_of[c]);
   end
 
   // lanes taken: all when all fit, else the most that leave room for
-  // the overflow packet; the timestamp when it fits behind them
+  // the overflow packet; then a waiting sync packet when it fits behind
+  // all of them, and the timestamp when it fits behind the rest
   logic [LANES:0]        decision;
+  logic                  sync_lead;
   logic                  stamp;
+  logic                  stamp_plain;
   logic [CANDIDATES-1:0] choice;
 
   always_comb begin
@@ -206,16 +218,24 @@ module rtu_allocator
       decision[0] = 1'b1;
   end
 
+  // A sync candidate that fits implies that every lane fits, so it
+  // needs no term of the lane decision.
+  assign sync_lead = sync_wanted & fit[PLAIN];
+
   always_comb begin
-    stamp = 1'b0;
+    stamp_plain = 1'b0;
     for (int k = 0; k <= LANES; k++)
-      stamp = stamp | (decision[k] & fit[2*k + 1]);
-    stamp = stamp & ts_now;
+      stamp_plain = stamp_plain | (decision[k] & fit[2*k + 1]);
   end
 
-  for (genvar c = 0; c < CANDIDATES; c++) begin : g_choice
-    assign choice[c] = decision[c/2] & (c % 2 == 1 ? stamp : ~stamp);
+  assign stamp = ts_now & (sync_lead ? fit[PLAIN + 1] : stamp_plain);
+
+  for (genvar c = 0; c < PLAIN; c++) begin : g_choice
+    assign choice[c] = ~sync_lead & decision[c/2] & (c % 2 == 1 ? stamp : ~stamp);
   end
+
+  assign choice[PLAIN]     = sync_lead & ~stamp;
+  assign choice[PLAIN + 1] = sync_lead & stamp;
 
   assign take_count = placing ? decision : (LANES+1)'(1);
 
@@ -289,22 +309,35 @@ module rtu_allocator
     end
   end
 
-  assign sync_place     = live & need_sync;
+  assign sync_place     = sync_first | sync_lead;
   assign ts_place       = stamp;
   assign overflow       = ~decision[LANES] | carry;
   assign overflow_count = carried + {1'b0, not_taken};
   assign dropped        = not_taken;
   assign chunk_len      = length[5:0];
 
-  // lane and overflow offsets in the chunk
+  // lane and overflow offsets in the chunk, behind the sync and
+  // timestamp packets that lead it
   logic [5:0] offset_plain [LANES+1];
   logic [5:0] offset_stamped [LANES+1];
+  logic [5:0] offset_synced [LANES+1];
+  logic [5:0] offset_both [LANES+1];
   logic [5:0] offset [LANES+1];
 
   for (genvar k = 0; k <= LANES; k++) begin : g_offset
-    assign offset_plain[k]   = sync_bytes + lanes_below[k];
-    assign offset_stamped[k] = offset_plain[k] + 6'(TIMESTAMP_BYTES);
-    assign offset[k]         = stamp ? offset_stamped[k] : offset_plain[k];
+    assign offset_plain[k]   = lanes_below[k];
+    assign offset_stamped[k] = lanes_below[k] + 6'(TIMESTAMP_BYTES);
+    assign offset_synced[k]  = lanes_below[k] + 6'(SYNC_BYTES);
+    assign offset_both[k]    = lanes_below[k] + 6'(SYNC_BYTES + TIMESTAMP_BYTES);
+
+    always_comb begin
+      case ({sync_place, stamp})
+        2'b00:   offset[k] = offset_plain[k];
+        2'b01:   offset[k] = offset_stamped[k];
+        2'b10:   offset[k] = offset_synced[k];
+        default: offset[k] = offset_both[k];
+      endcase
+    end
   end
 
   // lane 0 is placed by the sync and timestamp flags alone
@@ -445,18 +478,30 @@ module rtu_allocator
   end
 
   // A block start line that gets its first byte enters a new block,
-  // unless the byte is the sync packet of that block. Only lines past
-  // the write position are checked: when the write position is at the
-  // start of a block, that block has had no sync, so a chunk placed
-  // there opens with one.
+  // unless the byte is the sync packet of that block. At the write
+  // position that is every chunk without a sync packet, since a chunk
+  // is never empty; past it, every line that the window reaches.
+  logic block_start;
+  logic enter0;
   logic enter1;
   logic enter2;
 
-  assign enter1 = ~residue[6] & ~residue[5] & (window > 8'd32) & (line1[3:0] == 4'd0);
-  assign enter2 = ~residue[6] & (window > 8'd64) & (line2[3:0] == 4'd0);
+  assign block_start = (residue[4:0] == 5'd0) & (fill_line[3:0] == 4'd0);
+  assign enter0      = block_start & chunk_wanted & ~sync_place;
+  assign enter1      = ~residue[6] & ~residue[5] & (window > 8'd32) & (line1[3:0] == 4'd0);
+  assign enter2      = ~residue[6] & (window > 8'd64) & (line2[3:0] == 4'd0);
 
-  assign enter_write = enter1 | enter2;
-  assign enter_block = enter1 ? line1[8:4] : line2[8:4];
+  // at most one of them, as the window spans one block start
+  assign enter_write = enter0 | enter1 | enter2;
+
+  always_comb begin
+    if (enter0)
+      enter_block = fill_block;
+    else if (enter1)
+      enter_block = line1[8:4];
+    else
+      enter_block = line2[8:4];
+  end
 
   assign sync_block = fill_block;
   assign sync_line  = fill_line[3:0];
@@ -558,6 +603,22 @@ module rtu_allocator
         else $error("rtu_allocator: chunk placed behind a stop line");
       assert (carried <= 4'd8)
         else $error("rtu_allocator: %0d records carried", carried);
+    end
+  end
+
+  // chunk and window bounds, and the sync packet behind the records
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
+      assert (length <= 7'(CHUNK_BYTES))
+        else $error("rtu_allocator: chunk of %0d bytes", length);
+      assert (flush || residue_next <= 7'd48)
+        else $error("rtu_allocator: residue %0d after a cycle without flush", residue_next);
+      assert ((length != 7'd0) == chunk_wanted)
+        else $error("rtu_allocator: chunk of %0d bytes against chunk_wanted %0b", length, chunk_wanted);
+      assert (!(sync_place && overflow && !start_now))
+        else $error("rtu_allocator: sync packet placed with an overflow packet");
+      assert ($onehot0({enter0, enter1, enter2}))
+        else $error("rtu_allocator: two blocks entered in one cycle");
     end
   end
 
