@@ -491,11 +491,13 @@ module rtu_allocator
   assign enter1      = ~residue[6] & ~residue[5] & (window > 8'd32) & (line1[3:0] == 4'd0);
   assign enter2      = ~residue[6] & (window > 8'd64) & (line2[3:0] == 4'd0);
 
-  // at most one of them, as the window spans one block start
+  // At most one of them, as the window spans one block start. The
+  // write position's block start is known from registers, which keeps
+  // the late sync decision out of the block select.
   assign enter_write = enter0 | enter1 | enter2;
 
   always_comb begin
-    if (enter0)
+    if (block_start)
       enter_block = fill_block;
     else if (enter1)
       enter_block = line1[8:4];
