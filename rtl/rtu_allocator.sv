@@ -15,6 +15,9 @@ module rtu_allocator
   input  logic                           flush_request,
   input  logic [COMPARATORS-1:0]         cmp_stop,
 
+  // halves that the back still drains
+  input  logic [1:0]                     half_ready,
+
   // batch in S2
   input  logic [LANES-1:0]               lane_valid,
   input  logic [COMPARATORS-1:0]         lane_hit,
@@ -74,6 +77,9 @@ module rtu_allocator
   logic           ts_pending;
   logic [3:0]     carried;          // records dropped behind a stop
   logic [LANES:0] taken_previous;   // scenario of this batch
+  logic           close_pending;    // stream flush that kept its half
+  logic [1:0]     half_counted;     // half left and not yet drained
+  logic [2:0]     half_age [2];     // cycles since each half was left
 
   // ================================================================
   // Requests
@@ -89,6 +95,7 @@ module rtu_allocator
   logic flush;
   logic stopping;
   logic closing;
+  logic deferring;
 
   // A start waits for an empty window, so the last line of the
   // previous trace never shares a cycle with it. A stream trace after
@@ -100,11 +107,32 @@ module rtu_allocator
   assign traced      = live & ~disable_now;
   assign mode_now    = start_now ? trace_mode : mode;
 
-  // records of the disable cycle are not traced
-  assign stop_now = traced & |(lane_hit & cmp_stop);
-  assign flush    = live & (flush_pending | stop_now | disable_now);
-  assign stopping = stop_now | (disable_now & mode_now);
-  assign closing  = flush & ~mode_now;
+  // The back reports a half drained some cycles after the close that
+  // made it ready, so a half counts as busy from the cycle in which the
+  // writer leaves it until a report newer than that cycle says it is
+  // drained.
+  logic [1:0] half_busy;
+  logic       writer_half;
+  logic       other_busy;
+  logic       close_served;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half_busy
+    assign half_busy[h] = half_counted[h] & ((half_age[h] != 3'd0) | half_ready[h]);
+  end
+
+  assign writer_half  = ~restart & line[8];
+  assign other_busy   = half_busy[~writer_half];
+  assign close_served = close_pending & ~other_busy;
+
+  // Records of the disable cycle are not traced. A stream flush
+  // requested while the other half is busy pads the residue but keeps
+  // its half, since entering a busy half drops its lines, and the
+  // close waits. A stop or disable closes at once, as writing ends.
+  assign stop_now  = traced & |(lane_hit & cmp_stop);
+  assign flush     = live & (flush_pending | close_served | stop_now | disable_now);
+  assign stopping  = stop_now | (disable_now & mode_now);
+  assign closing   = flush & ~mode_now & (~other_busy | stop_now | disable_now);
+  assign deferring = flush & ~mode_now & ~closing;
 
   // A stop flush holds the window until its stop line has left. No
   // chunk is placed behind that line, because its side-table writes
@@ -530,11 +558,23 @@ module rtu_allocator
   logic [1:0] slot_last_next;
   logic [1:0] slot_stop_next;
   logic [3:0] carried_next;
+  logic [1:0] half_left;
+  logic       close_kept;
 
   assign slot_last_next[0] = emit ? (slot_last[1] | mark_last[1]) : last0;
   assign slot_last_next[1] = mark_last[2];
   assign slot_stop_next[0] = emit ? (slot_stop[1] | mark_stop[1]) : (slot_stop[0] | mark_stop[0]);
   assign slot_stop_next[1] = mark_stop[2];
+
+  // the writer leaves a half with its last line, the close of a
+  // stream half
+  for (genvar h = 0; h < 2; h++) begin : g_half_left
+    assign half_left[h] = line_last & (line0[8] == 1'(h));
+  end
+
+  // A kept half waits for its close while it holds written lines. A
+  // leave after line 255 or a start ends the wait.
+  assign close_kept = deferring & ~(window_empty & (line0[7:0] == 8'd0));
 
   // a chunk takes the carried records into its overflow packet
   always_comb begin
@@ -561,6 +601,10 @@ module rtu_allocator
       ts_pending     <= 1'b0;
       carried        <= '0;
       taken_previous <= (LANES+1)'(1);
+      close_pending  <= 1'b0;
+      half_counted   <= '0;
+      half_age[0]    <= '0;
+      half_age[1]    <= '0;
     end else begin
       active         <= traced;
       mode           <= mode_now;
@@ -575,6 +619,10 @@ module rtu_allocator
       ts_pending     <= traced & ((ts_wanted & ~stamp) | overflow);
       carried        <= carried_next;
       taken_previous <= take_count;
+      close_pending  <= traced & ~start_now & ~line_last & (close_kept | (close_pending & ~closing));
+      half_counted   <= half_left | half_busy;
+      half_age[0]    <= {half_age[0][1:0], half_left[0]};
+      half_age[1]    <= {half_age[1][1:0], half_left[1]};
     end
   end
 
@@ -621,6 +669,8 @@ module rtu_allocator
         else $error("rtu_allocator: sync packet placed with an overflow packet");
       assert ($onehot0({enter0, enter1, enter2}))
         else $error("rtu_allocator: two blocks entered in one cycle");
+      assert (!close_pending || !mode)
+        else $error("rtu_allocator: close pending in circular mode");
     end
   end
 

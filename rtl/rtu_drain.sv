@@ -38,6 +38,9 @@ module rtu_drain
   output logic [4:0]                drain_lines,
   input  logic                      drain_grant,
 
+  // halves still to drain, to the allocator
+  output logic [1:0]                half_ready,
+
   // status
   output logic [5:0]                blocks_ready,
   output logic [31:0]               lost_lines
@@ -586,6 +589,27 @@ module rtu_drain
   end
 
   assign blocks_ready = ready_count + 6'(offer_counted);
+
+  // A half is ready from its close until its last burst has been
+  // granted. Each step hands over to the next in the same cycle (close,
+  // range added, ready, offer, burst), so the bit has no gap.
+  logic [1:0] half_held;
+  logic [1:0] half_burst;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half_ready
+    assign half_held[h]  = |ready[HALF_BLOCKS*h +: HALF_BLOCKS]
+                         | (close && write_line[8] == 1'(h))
+                         | (range_added && range_added_last[4] == 1'(h))
+                         | (offer_valid && offer_block[4] == 1'(h));
+    assign half_burst[h] = ~burst_idle & (burst_block[4] == 1'(h));
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      half_ready <= '0;
+    else
+      half_ready <= ({2{~mode_circular}} & half_held) | half_burst;
+  end
 
   // Checks start once rst_n has been low for four cycles in a row,
   // since a random power-up state can pulse it low for fewer. These

@@ -30,6 +30,9 @@ module rtu_front
   input  logic [COMPARATORS-1:0]        cmp_stop,
   input  logic [COMPARATORS-1:0]        cmp_trigger,
 
+  // from the back
+  input  logic [1:0]                    half_ready,
+
   // breakpoint hit register
   output logic [COMPARATORS-1:0]        bp_hit,
 
@@ -357,6 +360,7 @@ module rtu_front
     .trace_mode      (trace_mode),
     .flush_request   (flush_request),
     .cmp_stop        (cmp_stop),
+    .half_ready      (half_ready),
     .lane_valid      (s2_valid),
     .lane_hit        (s2_hit),
     .ts_sync         (s2_ts_sync),

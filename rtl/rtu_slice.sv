@@ -105,6 +105,7 @@ module rtu_slice
   logic [2:0]                    dropped;
   logic [8:0]                    next_line;
   logic                          writer_active;
+  logic [1:0]                    half_ready;
 
   rtu_front u_front (
     .clk           (clk_trace),
@@ -124,6 +125,7 @@ module rtu_slice
     .cmp_lanes     (cmp_lanes),
     .cmp_stop      (cmp_stop),
     .cmp_trigger   (cmp_trigger),
+    .half_ready    (half_ready),
     .bp_hit        (bp_hit),
     .chunk_data    (chunk_data),
     .chunk_len     (chunk_len),
@@ -232,6 +234,7 @@ module rtu_slice
     .drain_last   (drain_last),
     .drain_lines  (drain_lines),
     .drain_grant  (drain_grant),
+    .half_ready   (half_ready),
     .blocks_ready (blocks_ready),
     .lost_lines   (lost_lines)
   );
