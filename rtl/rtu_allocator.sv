@@ -110,7 +110,9 @@ module rtu_allocator
   // The back reports a half drained some cycles after the close that
   // made it ready, so a half counts as busy from the cycle in which the
   // writer leaves it until a report newer than that cycle says it is
-  // drained.
+  // drained. The writer's half is taken from the line register without
+  // the restart to line 0, because a start cycle has no close pending
+  // and its only flush is a stop, which closes at once.
   logic [1:0] half_busy;
   logic       writer_half;
   logic       other_busy;
@@ -120,7 +122,7 @@ module rtu_allocator
     assign half_busy[h] = half_counted[h] & ((half_age[h] != 3'd0) | half_ready[h]);
   end
 
-  assign writer_half  = ~restart & line[8];
+  assign writer_half  = line[8];
   assign other_busy   = half_busy[~writer_half];
   assign close_served = close_pending & ~other_busy;
 
