@@ -15,6 +15,9 @@ module rtu_allocator
   input  logic                           flush_request,
   input  logic [COMPARATORS-1:0]         cmp_stop,
 
+  // halves that the back still drains
+  input  logic [1:0]                     half_ready,
+
   // batch in S2
   input  logic [LANES-1:0]               lane_valid,
   input  logic [COMPARATORS-1:0]         lane_hit,
@@ -74,6 +77,9 @@ module rtu_allocator
   logic           ts_pending;
   logic [3:0]     carried;          // records dropped behind a stop
   logic [LANES:0] taken_previous;   // scenario of this batch
+  logic           close_pending;    // stream flush that kept its half
+  logic [1:0]     half_counted;     // half left and not yet drained
+  logic [2:0]     half_age [2];     // cycles since each half was left
 
   // ================================================================
   // Requests
@@ -89,6 +95,7 @@ module rtu_allocator
   logic flush;
   logic stopping;
   logic closing;
+  logic deferring;
 
   // A start waits for an empty window, so the last line of the
   // previous trace never shares a cycle with it. A stream trace after
@@ -100,11 +107,34 @@ module rtu_allocator
   assign traced      = live & ~disable_now;
   assign mode_now    = start_now ? trace_mode : mode;
 
-  // records of the disable cycle are not traced
-  assign stop_now = traced & |(lane_hit & cmp_stop);
-  assign flush    = live & (flush_pending | stop_now | disable_now);
-  assign stopping = stop_now | (disable_now & mode_now);
-  assign closing  = flush & ~mode_now;
+  // The back reports a half drained some cycles after the close that
+  // made it ready, so a half counts as busy from the cycle in which the
+  // writer leaves it until a report newer than that cycle says it is
+  // drained. The writer's half is taken from the line register without
+  // the restart to line 0, because a start cycle has no close pending
+  // and its only flush is a stop, which closes at once.
+  logic [1:0] half_busy;
+  logic       writer_half;
+  logic       other_busy;
+  logic       close_served;
+
+  for (genvar h = 0; h < 2; h++) begin : g_half_busy
+    assign half_busy[h] = half_counted[h] & ((half_age[h] != 3'd0) | half_ready[h]);
+  end
+
+  assign writer_half  = line[8];
+  assign other_busy   = half_busy[~writer_half];
+  assign close_served = close_pending & ~other_busy;
+
+  // Records of the disable cycle are not traced. A stream flush
+  // requested while the other half is busy pads the residue but keeps
+  // its half, since entering a busy half drops its lines, and the
+  // close waits. A stop or disable closes at once, as writing ends.
+  assign stop_now  = traced & |(lane_hit & cmp_stop);
+  assign flush     = live & (flush_pending | close_served | stop_now | disable_now);
+  assign stopping  = stop_now | (disable_now & mode_now);
+  assign closing   = flush & ~mode_now & (~other_busy | stop_now | disable_now);
+  assign deferring = flush & ~mode_now & ~closing;
 
   // A stop flush holds the window until its stop line has left. No
   // chunk is placed behind that line, because its side-table writes
@@ -122,7 +152,8 @@ module rtu_allocator
   logic             ts_now;
   logic             chunk_wanted;
   logic             carry;
-  logic             need_sync;
+  logic             sync_first;
+  logic             sync_wanted;
 
   assign valid_traced = lane_valid & {LANES{traced}};
   assign valid_now    = valid_traced & {LANES{~stop_held}};
@@ -130,7 +161,12 @@ module rtu_allocator
   assign ts_now       = ts_wanted & ~stop_held;
   assign chunk_wanted = |valid_now | ts_now;
   assign carry        = chunk_wanted & (carried != 4'd0);
-  assign need_sync    = chunk_wanted & (~synced | start_now);
+
+  // The first chunk of a trace opens with a sync packet ahead of its
+  // lanes. Any other sync packet takes only the room that the lanes
+  // leave, and never shares a chunk with an overflow packet.
+  assign sync_first  = chunk_wanted & start_now;
+  assign sync_wanted = chunk_wanted & ~start_now & ~synced & ~carry;
 
   // ================================================================
   // Candidates
@@ -138,16 +174,18 @@ module rtu_allocator
 
   // Candidate (k, t) takes the lanes below k, with an overflow packet
   // behind them when k < 4 or records are carried, and the timestamp
-  // when t is 1. Every figure that follows from the choice is computed
-  // for each candidate, so the loop is a compare, a priority and a
-  // select.
-  localparam int CANDIDATES = 2 * (LANES + 1);
+  // when t is 1. The last two take every lane behind a sync packet,
+  // without and with the timestamp. Every figure that follows from the
+  // choice is computed for each candidate, so the loop is a compare, a
+  // priority and a select.
+  localparam int PLAIN      = 2 * (LANES + 1);
+  localparam int CANDIDATES = PLAIN + 2;
 
   logic [5:0] lanes_below [LANES+1];
-  logic [5:0] sync_bytes;
+  logic [5:0] first_bytes;
 
   assign lanes_below[0] = 6'd0;
-  assign sync_bytes     = need_sync ? 6'(SYNC_BYTES) : 6'd0;
+  assign first_bytes    = sync_first ? 6'(SYNC_BYTES) : 6'd0;
 
   for (genvar k = 1; k <= LANES; k++) begin : g_below
     always_comb begin
@@ -158,38 +196,42 @@ module rtu_allocator
     end
   end
 
-  // room after the sync packet, flush cycles included; 80 - r is
-  // already 48 at r = 32
+  // room after the sync packet of a start, flush cycles included;
+  // 80 - r is already 48 at r = 32
   logic [6:0] room;
   logic [6:0] room_left;
 
   assign room      = (residue[6] | residue[5]) ? 7'd80 - residue : 7'd48;
-  assign room_left = room - 7'(sync_bytes);
+  assign room_left = room - 7'(first_bytes);
 
   logic [CANDIDATES-1:0] fit;
   logic [6:0]            length_of [CANDIDATES];
   logic [7:0]            window_of [CANDIDATES];
 
   for (genvar c = 0; c < CANDIDATES; c++) begin : g_candidate
-    localparam int K     = c / 2;
+    localparam int K     = c < PLAIN ? c / 2 : LANES;
     localparam int STAMP = c % 2 == 1 ? TIMESTAMP_BYTES : 0;
+    localparam int SYNC  = c < PLAIN ? 0 : SYNC_BYTES;
 
     logic       packet;
     logic [6:0] fixed;
     logic [7:0] limit;
 
-    assign packet       = (K < LANES) | carry;
-    assign fixed        = (packet ? 7'(OVERFLOW_BYTES) : 7'd0) + 7'(STAMP);
+    assign packet       = c < PLAIN && ((K < LANES) | carry);
+    assign fixed        = (packet ? 7'(OVERFLOW_BYTES) : 7'd0) + 7'(STAMP + SYNC);
     assign limit        = 8'(room_left) - 8'(fixed);
     assign fit[c]       = ~limit[7] & (8'(lanes_below[K]) <= limit);
-    assign length_of[c] = 7'(lanes_below[K]) + 7'(sync_bytes) + fixed;
+    assign length_of[c] = 7'(lanes_below[K]) + 7'(first_bytes) + fixed;
     assign window_of[c] = 8'(residue) + 8'(length_of[c]);
   end
 
   // lanes taken: all when all fit, else the most that leave room for
-  // the overflow packet; the timestamp when it fits behind them
+  // the overflow packet; then a waiting sync packet when it fits behind
+  // all of them, and the timestamp when it fits behind the rest
   logic [LANES:0]        decision;
+  logic                  sync_lead;
   logic                  stamp;
+  logic                  stamp_plain;
   logic [CANDIDATES-1:0] choice;
 
   always_comb begin
@@ -206,16 +248,24 @@ module rtu_allocator
       decision[0] = 1'b1;
   end
 
+  // A sync candidate that fits implies that every lane fits, so it
+  // needs no term of the lane decision.
+  assign sync_lead = sync_wanted & fit[PLAIN];
+
   always_comb begin
-    stamp = 1'b0;
+    stamp_plain = 1'b0;
     for (int k = 0; k <= LANES; k++)
-      stamp = stamp | (decision[k] & fit[2*k + 1]);
-    stamp = stamp & ts_now;
+      stamp_plain = stamp_plain | (decision[k] & fit[2*k + 1]);
   end
 
-  for (genvar c = 0; c < CANDIDATES; c++) begin : g_choice
-    assign choice[c] = decision[c/2] & (c % 2 == 1 ? stamp : ~stamp);
+  assign stamp = ts_now & (sync_lead ? fit[PLAIN + 1] : stamp_plain);
+
+  for (genvar c = 0; c < PLAIN; c++) begin : g_choice
+    assign choice[c] = ~sync_lead & decision[c/2] & (c % 2 == 1 ? stamp : ~stamp);
   end
+
+  assign choice[PLAIN]     = sync_lead & ~stamp;
+  assign choice[PLAIN + 1] = sync_lead & stamp;
 
   assign take_count = placing ? decision : (LANES+1)'(1);
 
@@ -289,22 +339,35 @@ module rtu_allocator
     end
   end
 
-  assign sync_place     = live & need_sync;
+  assign sync_place     = sync_first | sync_lead;
   assign ts_place       = stamp;
   assign overflow       = ~decision[LANES] | carry;
   assign overflow_count = carried + {1'b0, not_taken};
   assign dropped        = not_taken;
   assign chunk_len      = length[5:0];
 
-  // lane and overflow offsets in the chunk
+  // lane and overflow offsets in the chunk, behind the sync and
+  // timestamp packets that lead it
   logic [5:0] offset_plain [LANES+1];
   logic [5:0] offset_stamped [LANES+1];
+  logic [5:0] offset_synced [LANES+1];
+  logic [5:0] offset_both [LANES+1];
   logic [5:0] offset [LANES+1];
 
   for (genvar k = 0; k <= LANES; k++) begin : g_offset
-    assign offset_plain[k]   = sync_bytes + lanes_below[k];
-    assign offset_stamped[k] = offset_plain[k] + 6'(TIMESTAMP_BYTES);
-    assign offset[k]         = stamp ? offset_stamped[k] : offset_plain[k];
+    assign offset_plain[k]   = lanes_below[k];
+    assign offset_stamped[k] = lanes_below[k] + 6'(TIMESTAMP_BYTES);
+    assign offset_synced[k]  = lanes_below[k] + 6'(SYNC_BYTES);
+    assign offset_both[k]    = lanes_below[k] + 6'(SYNC_BYTES + TIMESTAMP_BYTES);
+
+    always_comb begin
+      case ({sync_place, stamp})
+        2'b00:   offset[k] = offset_plain[k];
+        2'b01:   offset[k] = offset_stamped[k];
+        2'b10:   offset[k] = offset_synced[k];
+        default: offset[k] = offset_both[k];
+      endcase
+    end
   end
 
   // lane 0 is placed by the sync and timestamp flags alone
@@ -445,18 +508,32 @@ module rtu_allocator
   end
 
   // A block start line that gets its first byte enters a new block,
-  // unless the byte is the sync packet of that block. Only lines past
-  // the write position are checked: when the write position is at the
-  // start of a block, that block has had no sync, so a chunk placed
-  // there opens with one.
+  // unless the byte is the sync packet of that block. At the write
+  // position that is every chunk without a sync packet, since a chunk
+  // is never empty; past it, every line that the window reaches.
+  logic block_start;
+  logic enter0;
   logic enter1;
   logic enter2;
 
-  assign enter1 = ~residue[6] & ~residue[5] & (window > 8'd32) & (line1[3:0] == 4'd0);
-  assign enter2 = ~residue[6] & (window > 8'd64) & (line2[3:0] == 4'd0);
+  assign block_start = (residue[4:0] == 5'd0) & (fill_line[3:0] == 4'd0);
+  assign enter0      = block_start & chunk_wanted & ~sync_place;
+  assign enter1      = ~residue[6] & ~residue[5] & (window > 8'd32) & (line1[3:0] == 4'd0);
+  assign enter2      = ~residue[6] & (window > 8'd64) & (line2[3:0] == 4'd0);
 
-  assign enter_write = enter1 | enter2;
-  assign enter_block = enter1 ? line1[8:4] : line2[8:4];
+  // At most one of them, as the window spans one block start. The
+  // write position's block start is known from registers, which keeps
+  // the late sync decision out of the block select.
+  assign enter_write = enter0 | enter1 | enter2;
+
+  always_comb begin
+    if (block_start)
+      enter_block = fill_block;
+    else if (enter1)
+      enter_block = line1[8:4];
+    else
+      enter_block = line2[8:4];
+  end
 
   assign sync_block = fill_block;
   assign sync_line  = fill_line[3:0];
@@ -483,11 +560,23 @@ module rtu_allocator
   logic [1:0] slot_last_next;
   logic [1:0] slot_stop_next;
   logic [3:0] carried_next;
+  logic [1:0] half_left;
+  logic       close_kept;
 
   assign slot_last_next[0] = emit ? (slot_last[1] | mark_last[1]) : last0;
   assign slot_last_next[1] = mark_last[2];
   assign slot_stop_next[0] = emit ? (slot_stop[1] | mark_stop[1]) : (slot_stop[0] | mark_stop[0]);
   assign slot_stop_next[1] = mark_stop[2];
+
+  // the writer leaves a half with its last line, the close of a
+  // stream half
+  for (genvar h = 0; h < 2; h++) begin : g_half_left
+    assign half_left[h] = line_last & (line0[8] == 1'(h));
+  end
+
+  // A kept half waits for its close while it holds written lines. A
+  // leave after line 255 or a start ends the wait.
+  assign close_kept = deferring & ~(window_empty & (line0[7:0] == 8'd0));
 
   // a chunk takes the carried records into its overflow packet
   always_comb begin
@@ -514,6 +603,10 @@ module rtu_allocator
       ts_pending     <= 1'b0;
       carried        <= '0;
       taken_previous <= (LANES+1)'(1);
+      close_pending  <= 1'b0;
+      half_counted   <= '0;
+      half_age[0]    <= '0;
+      half_age[1]    <= '0;
     end else begin
       active         <= traced;
       mode           <= mode_now;
@@ -528,6 +621,10 @@ module rtu_allocator
       ts_pending     <= traced & ((ts_wanted & ~stamp) | overflow);
       carried        <= carried_next;
       taken_previous <= take_count;
+      close_pending  <= traced & ~start_now & ~line_last & (close_kept | (close_pending & ~closing));
+      half_counted   <= half_left | half_busy;
+      half_age[0]    <= {half_age[0][1:0], half_left[0]};
+      half_age[1]    <= {half_age[1][1:0], half_left[1]};
     end
   end
 
@@ -558,6 +655,24 @@ module rtu_allocator
         else $error("rtu_allocator: chunk placed behind a stop line");
       assert (carried <= 4'd8)
         else $error("rtu_allocator: %0d records carried", carried);
+    end
+  end
+
+  // chunk and window bounds, and the sync packet behind the records
+  always_ff @(posedge clk) begin
+    if (checking && rst_n) begin
+      assert (length <= 7'(CHUNK_BYTES))
+        else $error("rtu_allocator: chunk of %0d bytes", length);
+      assert (flush || residue_next <= 7'd48)
+        else $error("rtu_allocator: residue %0d after a cycle without flush", residue_next);
+      assert ((length != 7'd0) == chunk_wanted)
+        else $error("rtu_allocator: chunk of %0d bytes against chunk_wanted %0b", length, chunk_wanted);
+      assert (!(sync_place && overflow && !start_now))
+        else $error("rtu_allocator: sync packet placed with an overflow packet");
+      assert ($onehot0({enter0, enter1, enter2}))
+        else $error("rtu_allocator: two blocks entered in one cycle");
+      assert (!close_pending || !mode)
+        else $error("rtu_allocator: close pending in circular mode");
     end
   end
 

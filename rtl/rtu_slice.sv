@@ -54,6 +54,8 @@ module rtu_slice
     rst_q <= rst_n;
   end
 
+  // halt_req one cycle late, for the flush of a rising halt_in and to
+  // hold off the lanes that a halted core keeps showing
   logic halt_previous;
   logic flush_write;
   logic flush_request;
@@ -103,6 +105,7 @@ module rtu_slice
   logic [2:0]                    dropped;
   logic [8:0]                    next_line;
   logic                          writer_active;
+  logic [1:0]                    half_ready;
 
   rtu_front u_front (
     .clk           (clk_trace),
@@ -110,6 +113,7 @@ module rtu_slice
     .scan_en       (scan_en),
     .rec_valid     (rec_valid),
     .rec_data      (rec_data),
+    .halt_held     (halt_previous),
     .ts_value      (ts_value),
     .ts_sync       (ts_sync),
     .trace_enable  (trace_enable),
@@ -121,6 +125,7 @@ module rtu_slice
     .cmp_lanes     (cmp_lanes),
     .cmp_stop      (cmp_stop),
     .cmp_trigger   (cmp_trigger),
+    .half_ready    (half_ready),
     .bp_hit        (bp_hit),
     .chunk_data    (chunk_data),
     .chunk_len     (chunk_len),
@@ -229,6 +234,7 @@ module rtu_slice
     .drain_last   (drain_last),
     .drain_lines  (drain_lines),
     .drain_grant  (drain_grant),
+    .half_ready   (half_ready),
     .blocks_ready (blocks_ready),
     .lost_lines   (lost_lines)
   );
