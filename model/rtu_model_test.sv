@@ -29,6 +29,37 @@ module rtu_model_test;
     return value;
   endfunction
 
+  // four records that take exactly total bytes against the bases of coder
+  function automatic void exact_lanes(rtu_encoder coder, int total, ref lane_t lanes[4]);
+    int lengths[4];
+    int left;
+    forever begin
+      left = total;
+      for (int l = 0; l < 3; l++) begin
+        lengths[l] = $urandom_range(0, 3) == 0 ? $urandom_range(12, 17) : $urandom_range(3, 8);
+        left -= lengths[l];
+      end
+      lengths[3] = left;
+      if ((left >= 3 && left <= 8) || (left >= 12 && left <= 17))
+        break;
+    end
+    for (int l = 0; l < 4; l++) begin
+      bit [47:0] delta;
+      int        bytes;
+      lanes[l].record           = record_t'({random64(), random64(), random64(), random64(), random64()});
+      lanes[l].record.rw_valid  = lengths[l] >= 12;
+      lanes[l].record.st_be     = '0;
+      lanes[l].record.exc_valid = 0;
+      lanes[l].record.interrupt = 0;
+      bytes = lengths[l] - (lanes[l].record.rw_valid ? 11 : 2);
+      delta = 48'(random64()) & ((48'd1 << (8 * bytes)) - 1);
+      delta[8 * (bytes - 1)] = 1'b1;
+      lanes[l].record.pc = coder.pc_base ^ delta;
+      lanes[l].valid     = 1;
+      coder.update(lanes[l].record);
+    end
+  endfunction
+
   task automatic check(bit condition, string text);
     if (!condition) begin
       errors++;
@@ -68,6 +99,15 @@ module rtu_model_test;
     if (d != decoder.events.size())
       mismatches++;
     return mismatches;
+  endfunction
+
+  function automatic int records_before(rtu_writer_model writer, int last);
+    int count;
+    count = 0;
+    for (int e = 0; e < last; e++)
+      if (writer.events[e].kind == EVENT_RECORD)
+        count++;
+    return count;
   endfunction
 
   initial begin
@@ -243,6 +283,92 @@ module rtu_model_test;
       end
     end
     check(fit_failures == 0, $sformatf("%0d large records dropped after a quiet cycle", fit_failures));
+
+    // records of exactly 32 bytes a cycle are never cut, whatever sync and
+    // timestamp packets wait, and every sync packet starts a decode
+    writer = new();
+    writer.keep_stream = 1;
+    writer.start(0);
+    max_residue = 0;
+    for (int cycle = 0; cycle < 4000; cycle++) begin
+      rtu_encoder trial;
+      trial = writer.encoder.copy();
+      exact_lanes(trial, 32, lanes);
+      writer.cycle(lanes, cycle, 0, cycle % 64 == 0, 48'(cycle));
+      if (writer.residue > max_residue)
+        max_residue = writer.residue;
+    end
+    check(writer.records_dropped == 0, $sformatf("%0d records of 32 bytes a cycle dropped", writer.records_dropped));
+    check(max_residue <= 48, $sformatf("residue %0d at 32 bytes a cycle", max_residue));
+    decoder = new();
+    decode_stream(writer.stream, decoder);
+    check(compare_events(writer, decoder, 0) == 0, "32 bytes a cycle: events differ");
+    begin
+      int syncs;
+      syncs = 0;
+      foreach (writer.events[e])
+        if (writer.events[e].kind == EVENT_SYNC) begin
+          rtu_decoder alone;
+          byte_t      tail[$];
+          int         records;
+          alone = new();
+          tail  = writer.stream[writer.events[e].position : writer.stream.size() - 1];
+          decode_stream(tail, alone);
+          records = 0;
+          foreach (alone.events[d])
+            if (alone.events[d].kind == EVENT_RECORD)
+              records++;
+          check(alone.errors.size() == 0 && records == writer.records_written - records_before(writer, e),
+                $sformatf("decode from the sync packet at %0d", writer.events[e].position));
+          syncs++;
+        end
+      $display("32 bytes a cycle: %0d records, %0d lines, residue max %0d, %0d sync packets", writer.records_written,
+               writer.lines_of_writer.size(), max_residue, syncs);
+    end
+
+    // the lanes shown in a cycle after halt_req is high are not taken
+    writer = new();
+    writer.start(1);
+    begin
+      int written;
+      lanes[0].valid  = 1;
+      lanes[0].record = random_record(last_pc, last_address);
+      for (int l = 1; l < 4; l++)
+        lanes[l].valid = 0;
+      writer.cycle(lanes, 0, 0, 0, '0);
+      written = writer.records_written;
+      writer.comparators[0] = '{value: 64'(lanes[0].record.pc), mask: 64'hffff_ffff_ffff, select: 3'd0,
+                                lanes: 4'hf, stop: 1, trigger: 0};
+      writer.halted_before = 1;
+      for (int cycle = 1; cycle < 20; cycle++)
+        writer.cycle(lanes, cycle, 0, 0, '0);
+      writer.halted_before = 0;
+      check(writer.records_written == written && !writer.ring_stopped,
+            "lanes of a halted core were traced or compared");
+    end
+
+    // a stream halt flush while the other half is ready leaves a close pending
+    writer = new();
+    writer.start(0);
+    for (int cycle = 0; writer.line_now < 276; cycle++) begin
+      rtu_encoder trial;
+      trial = writer.encoder.copy();
+      exact_lanes(trial, 30, lanes);
+      writer.cycle(lanes, cycle, 0, 0, '0);
+    end
+    check(writer.half_ready[0] && writer.ready_last_block[0] == 15, "half A not ready after line 255");
+    for (int l = 0; l < 4; l++)
+      lanes[l].valid = 0;
+    writer.cycle(lanes, 0, 1, 0, '0);
+    for (int cycle = 0; cycle < 4; cycle++)
+      writer.cycle(lanes, cycle, 0, 0, '0);
+    check(writer.close_pending && writer.line_now / 256 == 1 && writer.residue == 0,
+          $sformatf("halt flush with half A ready: pending %0d, line %0d", writer.close_pending, writer.line_now));
+    writer.half_drained(0);
+    writer.cycle(lanes, 0, 0, 0, '0);
+    check(!writer.close_pending && writer.line_now == 0 && writer.half_ready[1] && writer.ready_last_block[1] == 17,
+          $sformatf("pending close after half A drained: pending %0d, line %0d, half B ready %0d, last block %0d",
+                    writer.close_pending, writer.line_now, writer.half_ready[1], writer.ready_last_block[1]));
 
     if (errors == 0)
       $display("MODEL PASS");
