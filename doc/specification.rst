@@ -726,7 +726,9 @@ A slice has M1 and M2 rails, M5 straps over the SRAMs that reach their
 M4 supply pins, M6 straps, and its supply pins on M6. The top adds M7
 straps over the whole die, joined to the slices' M6 pins, and a mesh on
 M8 and M9. The top is fed at bump sites every 50 um for each rail, as
-points on the M9 straps under a 16 um pad. The static drop limit of 3%
+points on the M9 straps under a 16 um pad. From the die's lower left
+corner, the VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps
+at (50 + 50i, 25 + 50j) um. The static drop limit of 3%
 per rail is shared as 1% inside a slice and 2% in the top grid, at 2 mW
 for each SRAM.
 
