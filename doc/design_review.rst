@@ -61,8 +61,8 @@ S4    trace reset with a burst half sent on      high      read side completes t
       ``trace_data``
 S5    stop hit with r = 48 drops the trigger     high      flush cycles keep the usual room, residue       ``test=circular``, ``test=flush``
       record (flush room 16)                               padded afterwards
-S6    four 8-byte records a cycle overflow       medium    sustained limit stated, 32 - 13/16 - 7/2^shift  ``test=workload`` (26 to 32 bytes a cycle)
-      once a block                                         bytes a cycle
+S6    four 8-byte records a cycle overflow       medium    sustained limit stated; superseded by T2,       ``test=workload`` (26 to 32 bytes a cycle),
+      once a block                                         which takes 32 bytes a cycle without loss       ``test=sync``
 S7    two-line flush at line 255 leaves the      medium    the flush closes the half it began in and the   ``test=flush``
       writer's position undefined                          writer continues after the spill
 S8    empty flush writes a pad line and closes   medium    an empty flush writes nothing, requests while   ``test=flush``
@@ -95,3 +95,32 @@ S21   top ``clk_trace`` chain about four times   low       none: the scan port c
 S22   floorplan, clocking, power and slice       medium    added to the specification from the first       first placement of both levels in runs/
       budgets missing                                      placement
 ====  =========================================  ========  ==============================================  ==========================================
+
+4 Second review of the plan
+===========================
+
+A second reading of the plan against the requirements raised the cases
+below. Each was run on the design as it then stood. Cases T1 to T3
+failed and were fixed at their cause in the specification, the RTL and
+the reference model. T4 to T6 passed, and the design was left alone.
+
+====  =========================================  ==============  ===========================================  ==========================================
+Id    Failing case                               Outcome         Fix or existing rule                         Test or run
+====  =========================================  ==============  ===========================================  ==========================================
+T1    a halted core's gated clock holds its      fixed           lanes ignored in the cycle after             ``test=flush`` (held record on a halting
+      last records valid, so they are traced                     ``halt_req`` is high, for the trace and      comparator, 700-cycle halt)
+      every cycle and hit again after a resume                   the comparators
+T2    sync packets take room ahead of the        fixed           sync packets placed only in the room that    ``test=sync`` (four records of exactly 32
+      records, so records of exactly 32 bytes                    the records leave; only a trace start's      bytes a cycle for 3,000 cycles)
+      a cycle overflow after about 64 cycles                     first chunk is led by one
+T3    a flush on halt moves the writer into a    fixed           the half stays open with a close pending     ``test=flush`` (halt near line 20 of half
+      half that is not drained, losing its                       until the other half has drained             B with half A ready)
+      lines although the core is halted
+T4    a trace reset alone withdraws an offered   already         read side holds the offered line and         ``test=reset_trace`` (line 9 of 16 offered
+      beat and breaks the output's framing       handled (S4)    completes the burst with pad lines           with ``trace_ready`` low through the reset)
+T5    the fit of a cycle needs the residue of    already         allocator keeps the residue of its own       ``test=records`` (residue 32, then two
+      the chunk still being formed               handled (S15)   decisions in S2, in one cycle                cycles of 48 bytes); residue bound in every
+                                                                                                              run; slice timing in runs/
+T6    comparators match fields that the record   already         a field hits only when present               ``test=config`` (store address with
+      does not use                               handled         (specification, section 5.8)                 ``st_be`` 0, vector 0 on ordinary records)
+====  =========================================  ==============  ===========================================  ==========================================

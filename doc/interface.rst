@@ -75,26 +75,26 @@ by the number of lines that the header states.
 
 The ports of ``rtu_slice`` are listed below. All are on ``clk_trace``.
 
-==================  =================================  ======  ==============================================
-Interface           Ports                              Edge    Timing
-==================  =================================  ======  ==============================================
-records, halt       ``rec_valid[3:0]``,                north   ``halt_req`` is a register output
+==================  ====================================  ======  ==============================================
+Interface           Ports                                 Edge    Timing
+==================  ====================================  ======  ==============================================
+records, halt       ``rec_valid[3:0]``,                   north   ``halt_req`` is a register output
                     ``rec_data[1031:0]``, ``halt_req``
-drain               ``drain_data[255:0]``,             south   one beat 3 cycles after each grant
+drain               ``drain_data[255:0]``,                south   one beat 3 cycles after each grant
                     ``drain_valid``, ``drain_last``,
                     ``drain_lines[4:0]``,
                     ``drain_grant``
-register bus        ``reg_valid``, ``reg_write``,      south   read data 2 cycles after ``reg_valid``
+register bus        ``reg_valid``, ``reg_write``,         south   read data 2 cycles after ``reg_valid``
                     ``reg_addr[7:0]``,
                     ``reg_wdata[31:0]``,
                     ``reg_rvalid``, ``reg_rdata[31:0]``
-breakpoints, halt   ``bp_hit[COMPARATORS-1:0]``,       south   ``bp_hit`` is a register output
+breakpoints, halt   ``bp_hit[COMPARATORS-1:0]``,          south   ``bp_hit`` is a register output
                     ``halt_in``
-timestamp           ``ts_value[47:0]``, ``ts_sync``    south
-clock, reset, scan  ``clk_trace``, ``rst_n``,          south   ``rst_n`` is synchronous
+timestamp           ``ts_value[47:0]``, ``ts_sync``       south
+clock, reset, scan  ``clk_trace``, ``rst_n``,             south   ``rst_n`` is synchronous
                     ``scan_en``, ``scan_in[3:0]``,
                     ``scan_out[3:0]``
-==================  =================================  ======  ==============================================
+==================  ====================================  ======  ==============================================
 
 3 Requests that meet
 ====================

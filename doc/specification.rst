@@ -3,9 +3,9 @@
 .. Wickham-RTU design specification
 .. ------------------------------------------------------------------
 
-==============================
+================================
 Wickham-RTU design specification
-==============================
+================================
 
 1 Design
 ========
@@ -19,13 +19,13 @@ corner (SS, 0.63 V, 100 C).
 
 The design has two levels, listed in the following table.
 
-========  ==============  ========================  ===========================  ==============
-Level     Module          Instances                 Macros                       Signal layers
-========  ==============  ========================  ===========================  ==============
-slice     ``rtu_slice``   ``u_slice0`` to           8 ``fakeram_256x64``         M1 to M6
-                          ``u_slice7``
-top       ``wickham_rtu`` 1                         8 ``rtu_slice``              M1 to M7
-========  ==============  ========================  ===========================  ==============
+========  ===============  ========================  ===========================  ==============
+Level     Module           Instances                 Macros                       Signal layers
+========  ===============  ========================  ===========================  ==============
+slice     ``rtu_slice``    ``u_slice0`` to           8 ``fakeram_256x64``         M1 to M6
+                           ``u_slice7``
+top       ``wickham_rtu``  1                         8 ``rtu_slice``              M1 to M7
+========  ===============  ========================  ===========================  ==============
 
 M8 and M9 carry power only. The slice is hardened once and placed eight
 times. The top holds the trace funnel, the trace FIFO, the cross-trigger
@@ -43,12 +43,12 @@ parameter override.
 
 Two asynchronous clocks are used, as the following table shows.
 
-=============  ===========  ============  ==================================================
-Clock          func period  shift period  Drives
-=============  ===========  ============  ==================================================
-``clk_trace``  888 ps       10 ns         every slice and all top logic but the FIFO read side
-``clk_fabric`` 1000 ps      10 ns         the trace FIFO read side and the trace output
-=============  ===========  ============  ==================================================
+==============  ===========  ============  ====================================================
+Clock           func period  shift period  Drives
+==============  ===========  ============  ====================================================
+``clk_trace``   888 ps       10 ns         every slice and all top logic but the FIFO read side
+``clk_fabric``  1000 ps      10 ns         the trace FIFO read side and the trace output
+==============  ===========  ============  ====================================================
 
 The clock port names are also the SDC clock names in both modes.
 Uncertainty is 27 ps for setup and 8 ps for hold. On-chip variation is
@@ -634,6 +634,12 @@ Signal                 Width   Meaning
 ``half_ready``         2       bit ``h``: half ``h`` holds a ready block (stream
                                mode), or a burst of that half is in progress
 =====================  ======  ====================================================
+
+A half that the allocator leaves in cycle ``t`` shows on ``half_ready``
+from cycle ``t+4``, and the allocator counts it as ready from ``t+1``
+to ``t+3`` by itself. The bit falls 2 cycles after the last grant of
+the half's last burst. A pending close served then writes its first line
+into that half about 3 cycles later, after the burst's last read.
 
 11 Sizes
 ========
