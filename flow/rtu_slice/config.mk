@@ -97,11 +97,12 @@ export POST_CTS_TCL           = $(DESIGN_DIR)/cts.tcl
 # The tree is built of SLVT buffers. Picked from the libraries they
 # came out RVT, 292 to 305 ps deep, and LVT ones gave 221 to 246 ps,
 # against the slice's 200 ps share of insertion delay. The slice keeps
-# 60 ps of the 100 ps skew limit, the rest is the top's, between the
-# slices' clock pins. Unbounded, the tree builder spends skew on
-# timing.
+# 40 ps of the 100 ps skew limit and the top 40, between the slices'
+# clock pins. With 60 ps the drain's output registers came 50 ps after
+# the mean arrival at the port registers, against the port budgets'
+# 44.4 ps. Unbounded, the tree builder spends skew on timing.
 CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 60 \
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
                   -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
 
 # ==================================================================
