@@ -645,22 +645,27 @@ into that half about 3 cycles later, after the burst's last read.
 ========
 
 The planned sizes were corrected from the first synthesis and placement,
-as the following table shows. ``COMPARATORS`` was set to 4, the least
-accepted, because the slice was over its first plan at any count. The
-records of these runs are in runs/.
+and again from the routed levels, as the following table shows.
+``COMPARATORS`` was set to 4, the least accepted, because the slice was
+over its first plan at any count. The records of these runs are in
+runs/.
 
-=====================  ============  =====================  =========================
-Level                  First plan    Measured (placed)      Run
-=====================  ============  =====================  =========================
-slice, 6 comparators   26,000        about 43,000           slice_place_no_repair
-slice, 4 comparators   26,000        37,923                 slice_ci_flow
-top, own cells         15,000        26,272                 top placement, provisional
-=====================  ============  =====================  =========================
+=====================  ============  =====================  =============================
+Level                  First plan    Measured               Run
+=====================  ============  =====================  =============================
+slice, 6 comparators   26,000        about 43,000 placed    slice_place_no_repair
+slice, 4 comparators   26,000        37,923 placed          slice_ci_flow
+slice, 4 comparators   26,000        42,072 routed          slice_signoff (checks)
+top, own cells         15,000        26,272 placed          top placement, provisional
+top, own cells         15,000        28,412 routed          top_signoff (checks)
+=====================  ============  =====================  =============================
 
-The slice's planned size is now 38,000 cells and the top's 26,000. The
-slice's excess over the first plan lies in the lane layout and chunk
-shifters (about 12,000 cells), which the first estimate did not count.
-The top's lies in the trace FIFO's read multiplexer and the bus stop
+The slice's planned size is now 42,000 routed cells (38,000 placed) and
+the top's 28,500 routed, taps and fillers left out. The slice's excess
+over the first plan lies in the lane layout and chunk shifters (about
+12,000 cells), which the first estimate did not count, and the clock
+tree and hold repair add about 4,000 cells after placement. The top's
+excess lies in the trace FIFO's read multiplexer and the bus stop
 registers.
 
 12 Floorplan
