@@ -154,13 +154,14 @@ define RUN_report_timing
 endef
 
 # Pictures need the kit's LEF, which the flow's environment gives.
+# $(1) stage stem of the DEF
 define RUN_image
 	mkdir -p $(LOG_DIR)
-	rm -f $(RESULTS_DIR)/3_place.png
-	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_LOG_NAME_STEM=image \
+	rm -f $(RESULTS_DIR)/$(1).png
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_LOG_NAME_STEM=image_$(1) \
 	  RUN_SCRIPT=$(PROJECT_DIR)/scripts/save_image.tcl OPENROAD_EXE=$(VIEW_EXE) \
-	  FLOW_DEF=$(RESULTS_DIR)/3_place.def FLOW_IMAGE=$(RESULTS_DIR)/3_place.png
-	test -s $(RESULTS_DIR)/3_place.png
+	  FLOW_DEF=$(RESULTS_DIR)/$(1).def FLOW_IMAGE=$(RESULTS_DIR)/$(1).png
+	test -s $(RESULTS_DIR)/$(1).png
 endef
 
 # ==================================================================
