@@ -5,7 +5,7 @@
 #
 #   make [DESIGN=rtu_slice|wickham_rtu] synth|floorplan|place|cts|route|final|abstract
 #   make [DESIGN=..] abstract-placed
-#   make [DESIGN=..] check-flow|check-floorplan|equivalence|image|signoff-early
+#   make [DESIGN=..] check-flow|check-floorplan|equivalence|image|image-final|signoff-early
 #   make [DESIGN=..] [TIMING_CORNER=slow|fast] report-timing[-cts|-route|-final]
 #   make ci-flow
 #
@@ -142,9 +142,12 @@ report-timing-route: $(STAMP_DIR)/route.done
 report-timing-final: $(STAMP_DIR)/final.done
 	$(call RUN_report_timing,6_final,1,1,$(RESULTS_DIR)/6_final.spef)
 
-.PHONY: image
+.PHONY: image image-final
 image: $(RESULTS_DIR)/3_place.def
-	$(RUN_image)
+	$(call RUN_image,3_place)
+
+image-final: $(STAMP_DIR)/final.done
+	$(call RUN_image,6_final)
 
 # constraints and taps of the placed level, as sign-off reads them
 .PHONY: signoff-early

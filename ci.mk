@@ -26,14 +26,20 @@ ci-early: ci-flow
 	  --early build/flow/wickham_rtu/results/1_synth.v -j $(CI_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_top_early
 
-# README picture, reduced from the placed slice's image
-picture: runs/rtu_slice_place.png
+# README picture of the routed top, and the placed slice's, reduced
+picture: runs/rtu_slice_place.png runs/wickham_rtu_route.png
 
 runs/rtu_slice_place.png: build/flow/rtu_slice/results/3_place.png
 	magick $< -resize 480x480 -colors 64 $@
 
+runs/wickham_rtu_route.png: build/flow/wickham_rtu/results/6_final.png
+	magick $< -resize 960x960 -colors 64 $@
+
 build/flow/rtu_slice/results/3_place.png:
 	$(MAKE) --no-print-directory DESIGN=rtu_slice image
+
+build/flow/wickham_rtu/results/6_final.png:
+	$(MAKE) --no-print-directory DESIGN=wickham_rtu image-final
 
 # ==================================================================
 # Whole rebuild and sign-off
