@@ -62,7 +62,19 @@ set_propagated_clock [all_clocks]
 repair_timing -setup -repair_tns 100 -setup_margin 15
 size_scan_repeaters [ord::get_db_block]
 estimate_parasitics -placement
+# Flat timing reads the port budgets from the mean clock arrival over
+# every port register, most of them inside the slices, whose clock
+# paths part from the top's own near the root. With the 5% derates and
+# no credit for the common path, inputs into the top's registers lost
+# up to 12 ps of hold there against this level's view (fast corner).
+# Their hold is repaired with 14 ps more, and the constraints are read
+# again.
+set reference [at_mean_arrival clk_trace]
+set_input_delay {*}$reference -min -14 $config_in
+set_input_delay {*}$reference -min -14 $trace_scan_in
 repair_timing -hold -hold_margin 10
+source $::env(CTS_SDC_FILE)
+set_propagated_clock [all_clocks]
 
 detailed_placement
 check_placement
