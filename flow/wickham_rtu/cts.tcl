@@ -69,11 +69,11 @@ estimate_parasitics -placement
 # up to 12 ps of hold there against this level's view (fast corner).
 # Record bits into the slices of columns 2 and 3 lost up to 3 ps, since
 # their registers lie late behind the slice pins' delay buffers. Their
-# hold is repaired with 14 and 20 ps more, which cost about 150 hold
+# hold is repaired with 20 ps more, which cost about 150 hold
 # buffers, and the constraints are read again.
 set reference [at_mean_arrival clk_trace]
-set_input_delay {*}$reference -min -14 $config_in
-set_input_delay {*}$reference -min -14 $trace_scan_in
+set_input_delay {*}$reference -min -20 $config_in
+set_input_delay {*}$reference -min -20 $trace_scan_in
 set_input_delay {*}$reference -min -20 [get_ports {rec2_* rec3_* rec6_* rec7_*}]
 repair_timing -hold -hold_margin 10
 source $::env(CTS_SDC_FILE)
