@@ -10,6 +10,7 @@
 #   make check-slvt-share        SLVT share of each level's cells
 #   make check-channels          channels and orientations of the slices
 #   make check-utilization       utilization of the final slice
+#   make check-flat-timing       both levels timed flat from their sign-off runs
 #   make check-cases             each check on its bad input, which must fail
 #
 # The checks read the stage databases as they stand and build none.
@@ -222,6 +223,18 @@ check-cases: $(SCAN_MODELS)
 # a target far under the final figure
 	$(call expect_failure,utilization_target,check-utilization UTILIZATION_TARGET=45 \
 	  CHECKS_DIR=$(CASES_DIR)/utilization,^utilization rtu_slice: FAIL)
+
+# a slice whose wires are twenty times as resistive
+	@mkdir -p $(CASES_DIR)/flat/slice/layout $(CASES_DIR)/flat/slice/parasitics
+	@test -f $(FLAT_SLICE)/layout/final.v || { echo "cases: FAIL, no slice sign-off netlist"; exit 1; }
+	ln -sf $(FLAT_SLICE)/layout/final.v $(CASES_DIR)/flat/slice/layout/final.v
+	for corner in SS FF; do \
+	  awk -f $(PROJECT_DIR)/tests/cases/flat_timing_resistive_slice.awk $(FLAT_SLICE)/parasitics/$$corner.spef \
+	    > $(CASES_DIR)/flat/slice/parasitics/$$corner.spef; \
+	done
+	$(call require_change,$(FLAT_SLICE)/parasitics/SS.spef,$(CASES_DIR)/flat/slice/parasitics/SS.spef)
+	$(call expect_failure,flat_resistive_slice,check-flat-timing FLAT_SLICE=$(CASES_DIR)/flat/slice \
+	  CHECKS_DIR=$(CASES_DIR)/flat,^flat-timing func_SS: FAIL)
 
 # ==================================================================
 # Flat timing
