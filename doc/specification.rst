@@ -720,8 +720,13 @@ slice's clock pin and the spine's registers. The insertion delay limit of
 595 ps from the pin to any register is shared as about 200 ps inside a
 slice and the rest in the top's trunk and tree, which delivers the slice
 pins early by the slices' own insertion delay, so that flat skew stays
-under 100 ps. A clock-tree trial on the placed slice gave 179 to 198 ps
-of insertion delay and 18.7 ps of skew (run slice_cts_trial).
+under 100 ps. The tree builder is given 40 ps of skew in the slice and
+40 ps in the top. A clock-tree trial on the placed slice gave 179 to 198 ps
+of insertion delay and 18.7 ps of skew (run slice_cts_trial). Flat
+timing across both levels reads 550.1 ps of insertion delay and 100.7 ps
+of skew at the slow corner (run top_signoff, checks), 68.7 ps of it
+inside a slice, between the timestamp registers of the chunk stage and
+the registers behind its clock gates.
 ``clk_fabric`` drives only the FIFO's read side and the trace output
 registers in the west column.
 
