@@ -9,6 +9,7 @@
 # Pictures use openroad, since laypnr draws none.
 
 FLOW_HOME    ?= /opt/orfs/flow
+export FLOW_HOME
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/$(PLATFORM)
 
 SYNTH_EXE := $(shell command -v gatesyn)
