@@ -10,7 +10,7 @@ Own checks on the current databases
 1 Checks
 ========
 
-Five checks cover the targets and tests that the sign-off command does
+Six checks cover the targets and tests that the sign-off command does
 not measure. Each is a make target of ``checks.mk``, prints its figure
 lines and ends with a PASS or FAIL line. A missing database, netlist,
 model or tool fails the check. The checks read the stage databases in
@@ -32,6 +32,9 @@ Target                      Measures                                Limit
 ``check-utilization``       placed cell area of the final slice,    52% within 3 points
                             taps included, over the core less the
                             SRAMs
+``check-flat-timing``       both levels' sign-off netlists and      setup and hold 0 ps, insertion
+                            parasitics timed flat, every mode at    595 ps, skew 100 ps
+                            the slow and the fast corner
 ==========================  ======================================  ==================================
 
 The chain lengths and the inversions along each chain (every SDFH stage
@@ -60,65 +63,72 @@ on every core, whose halts flush lines into bursts, then a resume.
 2 Figures
 =========
 
-The checks ran on the slice's final database and netlist (``6_final``)
-and on the top's newest database, its clock-tree stage (``4_cts``) with
-scan chains stitched. The figures are listed below.
+The checks ran on the final databases and netlists (``6_final``) of
+both levels as rebuilt from commit 85757f8, and flat timing on the
+netlists and parasitics of their sign-off runs (slice_signoff_review
+and top_signoff). The figures are listed below.
 
 ===========================  =========================================  ======
 Check                        Figure                                     Result
 ===========================  =========================================  ======
-scan-shift, slice            4 chains of 1,667, 1,667, 1,667 and        pass
-                             1,668 flip-flops (6,669), each pattern
-                             arrived after its length
-scan-shift, top              ``scan_in[32]`` 6,699 flip-flops on        pass
+scan-shift, slice            4 chains of 1,670 flip-flops (6,680),      pass
+                             each pattern arrived after its length
+scan-shift, top              ``scan_in[32]`` 6,957 flip-flops on        pass
                              ``clk_trace``, ``scan_in[33]`` 294 on
                              ``clk_fabric``, each pattern arrived
                              after its length with its clock alone
 reset-x                      0 unknown samples in 480 cycles, 10 of 10  pass
                              responses, 8 of 8 halts, 24 trace beats
-slvt-share, slice            5.2% (2,196 of 42,403 cells)               pass
-slvt-share, top              12.0% (3,438 of 28,656 cells)              pass
+slvt-share, slice            6.6% (2,789 of 42,072 cells)               pass
+slvt-share, top              8.9% (2,538 of 28,587 cells)               pass
 channels                     2.16 um in both rows, u_slice0 to 3 R0,    pass
                              u_slice4 to 7 MX
-utilization, slice           54.9% (6,443 um2 of 17,361 um2 less        pass
+utilization, slice           54.6% (6,416 um2 of 17,361 um2 less        pass
                              5,618 um2 of SRAMs)
+flat timing, slow corner     setup +22.1 ps, hold +17.2 ps, insertion   fail
+                             550.1 ps, skew 100.7 ps
+flat timing, fast corner     setup +208.0 ps, hold -0.1 ps, insertion   fail
+                             371.3 ps, skew 64.6 ps
+flat timing, shift mode      setup +169.2 ps (slow), hold -0.1 ps       fail
+                             (fast)
 ===========================  =========================================  ======
 
 Some lines from the logs follow.
 
 .. code-block:: text
 
-   chain 3: 1668 flip-flops, pattern arrived after 1668 cycles
-   scan-shift: PASS, 4 chains, 6669 flip-flops, 256 bits each, shift period 10.0 ns
+   chain 3: 1670 flip-flops, pattern arrived after 1670 cycles
+   scan-shift: PASS, 4 chains, 6680 flip-flops, 256 bits each, shift period 10.0 ns
    chain 33: 294 flip-flops, pattern arrived after 294 cycles
    reset-x: 480 cycles after reset, 0 unknown samples, 10 responses of 10 reads, halts 11111111, 24 trace beats
-   slvt-share wickham_rtu: 12.0% SLVT (3438 of 28656 cells; LVT 8525, RVT 16693, other 0), limit 35.0%, 4_cts.odb
-   channels: widest 2.16 um, narrowest 2.16 um, limit 12.00 um, 4_cts.odb
-   utilization rtu_slice: 54.9% (44598 cells, 6443 um2; core 17361 um2 less SRAMs 5618 um2), target 52% +- 3, 6_final.odb
-
-The netlist written from the placed slice (``3_place``) gave the same
-chain lengths, and its patterns arrived as well.
+   slvt-share wickham_rtu: 8.9% SLVT (2538 of 28587 cells; LVT 9402, RVT 16647, other 0), limit 35.0%, 6_final.odb
+   utilization rtu_slice: 54.6% (44267 cells, 6416 um2; core 17361 um2 less SRAMs 5618 um2), target 52% +- 3, 6_final.odb
+   flat_func_SS_skew_ps 100.7
+   flat-timing func_SS: FAIL, skew
+   flat_func_FF_hold_ps -0.1
+   flat-timing func_FF: FAIL, hold
 
 3 Findings
 ==========
 
-The SLVT share of the top depends on the stage. The same script on the
-top's placed database (``3_place``) gives 37.5% (10,460 of 27,881
-cells), over the 35% limit, of which 8,744 are ``BUFx3`` SLVT port
-buffers. The repair after the clock tree brings it to 12.0%. Any
-rebuild of the top that stops at placement shows the miss again, and an
-earlier placement of the top measured 36.0% against 9.5% after its
-tree.
+Flat timing reads the port budgets from the mean clock arrival over
+every port register, most of them inside the slices. Its first run on
+these levels found 20 hold misses at the fast corner, up to -10.0 ps on
+``cfg_in_data`` into the configuration decoder and up to -3.0 ps on
+record bits into the slices of columns 2 and 3, because the reference
+register's clock path parts from theirs near the root and the 5%
+derates get no credit for the common path. The top now repairs the hold
+of those inputs with 20 ps more (``flow/wickham_rtu/cts.tcl``), and one
+record bit is left 0.1 ps short, ``rec5_data[796]`` into ``u_slice5``.
 
-The top's chains were not stitched in every run of the top. One
-clock-tree database held the 6,993 scan flip-flops with
-``scan_out[33:32]`` tied low, and the check failed there with both
-chains broken at ``scan_in``. The chains passed once stitched, as above.
+The flat skew of 100.7 ps runs from the timestamp registers of one
+slice's chunk stage (449.4 ps) to the registers behind the chunk's
+clock gates in another (550.1 ps). 68.7 ps of it lies inside the slice,
+whose tree was given 40 ps, so the cure lies in the slice's tree. Three
+rebuilds of the top, with the same slice, gave 97.2 to 100.7 ps.
 
-The final slice stands at 54.9%, against 50.5% placed, because the tree
-and hold repair added about 4,800 cells. It lies 0.1 points inside the
-band that the floorplan check holds at placement, so the README should
-quote the final figure with its stage.
+The final slice stands at 54.6%, against 50.8% placed, because the tree
+and hold repair add about 4,000 cells.
 
 4 Bad inputs
 ============
@@ -143,6 +153,8 @@ Input                           Fault                               Line of the 
 ``channels_moved_slice.tcl``    u_slice3 moved 10.8 um east,        12.96 um between u_slice2 and u_slice3, and
                                 u_slice6 turned to R0, on a copy    u_slice6 is R0 in the south row, not MX
 ``UTILIZATION_TARGET=45``       target far under the final figure   utilization rtu_slice: FAIL, off the target
+``flat_timing_resistive_``      every resistance of the slice's     flat-timing func_SS: FAIL, setup, hold, insertion
+``slice.awk``                   parasitics twenty times larger      delay, skew (setup -1761.9 ps, skew 1084.3 ps)
 ==============================  ==================================  ==================================================
 
 5 Not checked
@@ -155,6 +167,7 @@ are not shifted through the top, because the top holds the slices as
 macros. The reset check runs on the RTL only, and its stimulus touches
 comparator 0 of each slice and the stream mode, not circular mode or a
 reset of one domain alone. The channels are measured on the top's
-newest database, where the slices keep their placed positions. Since
-the top's databases were being rebuilt during these runs, the top's
-figures hold for the clock-tree database named above only.
+newest database, where the slices keep their placed positions. Flat
+timing uses the sign-off command's extraction of each level and reads
+the slice's parasitics into all eight copies; it does not cover
+crosstalk or the slices' neighbourhood at their edges.

@@ -27,3 +27,4 @@ top_route_west_scan_ports,route,-9.4,-9.4,9.6,0,0,4596,28935
 top_route_east_scan_ports,route,15.9,0.0,8.7,0,0,4611,28786
 top_final_east_scan_ports,final,15.9,0.0,8.7,0,0,4611,28786
 slice_signoff_review,final,30.7,0.0,8.4,0,0,6352,42072
+top_signoff_review,final,12.3,0.0,3.6,0,0,4606,28587

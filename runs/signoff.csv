@@ -20,3 +20,25 @@ rtu_slice,setup_slack_ns,0.030666
 rtu_slice,synth_cells,33590
 rtu_slice,timed_endpoints,28652
 rtu_slice,wire_length_um,433929
+wickham_rtu,bench_atomic_loop_records_per_cycle,1.003
+wickham_rtu,bench_flush_latency_ns,49.2
+wickham_rtu,bench_halt_latency_cycles,5
+wickham_rtu,bench_output_bytes_per_ns,30.47
+wickham_rtu,bench_records_per_cycle,4
+wickham_rtu,bench_steady_end_ns,842.7
+wickham_rtu,bench_steady_start_ns,247.8
+wickham_rtu,bench_store_loop_records_per_cycle,2.007
+wickham_rtu,bench_trace_beats_per_ns,0.947
+wickham_rtu,cell_area_um2,4606.16
+wickham_rtu,core_area_um2,178137
+wickham_rtu,die_area_um2,180055
+wickham_rtu,excepted_endpoints,1104
+wickham_rtu,exceptions,12
+wickham_rtu,hold_slack_ns,0.003552
+wickham_rtu,max_delays_ns,0.888
+wickham_rtu,period_ns,0.888
+wickham_rtu,power_mw,558.82
+wickham_rtu,setup_slack_ns,0.012301
+wickham_rtu,synth_cells,15739
+wickham_rtu,timed_endpoints,47846
+wickham_rtu,wire_length_um,476798
