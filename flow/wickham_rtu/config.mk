@@ -28,12 +28,14 @@ SLICE_VIEWS      ?= $(SLICE_BUILD)/$(if $(filter placed,$(SLICE_VIEW_STAGE)),vie
 SLICE_LEF       = $(SLICE_VIEWS)/rtu_slice.lef
 SLICE_SLOW_LIB  = $(SLICE_VIEWS)/rtu_slice_slow.lib
 SLICE_FAST_LIB  = $(SLICE_VIEWS)/rtu_slice_fast.lib
+SLICE_TYPICAL_LIB = $(SLICE_VIEWS)/rtu_slice_typical.lib
 
 # ==================================================================
 # Libraries and corners
 # ==================================================================
 
 SS_LIBS   = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(1)_SS_nldm_2*.lib*))
+TT_LIBS   = $(sort $(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_*_$(1)_TT_nldm_2*.lib*))
 
 export ASAP7_USE_VT     = LVT RVT SLVT
 export CORNER           = WC
@@ -148,6 +150,22 @@ export POST_GLOBAL_ROUTE_TCL   = $(DESIGN_DIR)/route.tcl
 # ==================================================================
 
 export PRE_FINAL_REPORT_TCL    = $(DESIGN_DIR)/final.tcl
+
+# ==================================================================
+# Abstract views
+# ==================================================================
+
+# Views for the chip, written as the slice's are: the LEF, and one
+# Liberty view a corner from the flow SDC without derates and driving
+# cells. Each corner reads the slice's view of the same corner. The
+# slice views carry the SRAMs' own derate, so none is added here.
+export ABSTRACT_CORNERS       = slow fast typical
+export ABSTRACT_LIBS_slow     = $(SLOW_LIB_FILES)
+export ABSTRACT_LIBS_fast     = $(FAST_LIB_FILES)
+export ABSTRACT_LIBS_typical  = $(foreach vt,$(ASAP7_USE_VT),$(call TT_LIBS,$(vt))) $(SLICE_TYPICAL_LIB)
+export ABSTRACT_SDC_FILE      = $(SDC_FILE)
+export ABSTRACT_SYMMETRY      = X Y
+export ABSTRACT_TYPICAL_ONLY  =
 
 # ==================================================================
 # Checks
