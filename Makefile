@@ -8,6 +8,7 @@
 #   make [DESIGN=..] check-flow|check-floorplan|equivalence|image|image-final|signoff-early
 #   make [DESIGN=..] [TIMING_CORNER=slow|fast] report-timing[-cts|-route|-final]
 #   make ci-flow
+#   make handoff [REVISION=base] [HANDOFF_BUILD=build]
 #
 # A stage runs again when the record of its inputs changes: the
 # settings of flow/$(DESIGN)/config.mk that belong to the stage, the
@@ -172,3 +173,6 @@ FORCE:
 # checks of every landing
 include $(PROJECT_DIR)/ci.mk
 include $(PROJECT_DIR)/checks.mk
+
+# hand-off views
+include $(PROJECT_DIR)/handoff.mk
