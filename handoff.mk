@@ -10,6 +10,8 @@
 # Every file is copied from the revision's flow and sign-off runs, or
 # written from them, into build/handoff/$(REVISION)/LEVEL, and listed in
 # its MANIFEST with size, sha256, the run that made it and the commit.
+# The routed database is in the router's own format, so the routed DEF
+# goes with it.
 
 # ==================================================================
 # Revision
@@ -76,6 +78,7 @@ endef
 # $(1) level
 define handoff_level
 $(call handoff_copy,$(1),$(1).odb,$(HANDOFF_FLOW_$(1))/results/6_final.odb,$(HANDOFF_FLOW_$(1))/logs/6_report.log,$(HANDOFF_COMMIT_$(1)))
+$(call handoff_copy,$(1),$(1).def,$(HANDOFF_FLOW_$(1))/results/6_final.def,$(HANDOFF_FLOW_$(1))/logs/6_report.log,$(HANDOFF_COMMIT_$(1)))
 $(call handoff_copy,$(1),$(1).gds,$(HANDOFF_FLOW_$(1))/results/6_final.gds,$(HANDOFF_FLOW_$(1))/logs/6_1_merge.log,$(HANDOFF_COMMIT_$(1)))
 $(call handoff_copy,$(1),$(1).v,$(HANDOFF_FLOW_$(1))/results/6_final.v,$(HANDOFF_FLOW_$(1))/logs/6_report.log,$(HANDOFF_COMMIT_$(1)))
 $(call handoff_copy,$(1),$(1).lef,$(HANDOFF_VIEWS_$(1))/$(1).lef,$(HANDOFF_VIEW_LOGS_$(1))/views_views_slow.log,$(HANDOFF_VIEWS_COMMIT_$(1)))
