@@ -76,3 +76,8 @@ reason = "scan flip-flops are swapped in after the floorplan and stitched after 
 workload = "test=workload"
 from_ns  = "steady_start_ns"
 to_ns    = "steady_end_ns"
+
+# pin order, against the one that make handoff writes
+[[rebuilt]]
+committed = "handoff/rtu_slice.pins"
+built     = "build/handoff/base/rtu_slice/rtu_slice.pins"
