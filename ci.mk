@@ -54,6 +54,7 @@ SIGNOFF_CORES ?= 8
 signoff:
 	$(MAKE) --no-print-directory DESIGN=rtu_slice final abstract
 	$(MAKE) --no-print-directory DESIGN=wickham_rtu final
+	$(MAKE) --no-print-directory handoff-pins
 	status=0; \
 	signoff run signoff/rtu_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rtu_slice || status=1; \
 	signoff run signoff/wickham_rtu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wickham_rtu || status=1; \

@@ -122,7 +122,7 @@ endef
 # Targets
 # ==================================================================
 
-.PHONY: handoff handoff-stages handoff-inputs clean-handoff
+.PHONY: handoff handoff-stages handoff-inputs handoff-pins clean-handoff
 
 handoff: handoff-inputs
 	$(MAKE) --no-print-directory $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
@@ -142,6 +142,10 @@ handoff-inputs: handoff-stages
 	  test -s $$file || { echo "handoff: $$file is missing"; missing=1; }; \
 	done; \
 	exit $$missing
+
+# The pin order alone, which the sign-off runs hold to the committed
+# one, before the runs give the parasitics.
+handoff-pins: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).pins)
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)
