@@ -87,16 +87,17 @@ endef
 # Abstract views
 # ==================================================================
 
-# The views come from the flow SDC without its derates and driving
-# cells: the level above derates the view's arcs with its own, and a
-# driving cell on the clock port goes into every arc. Each corner is
-# written in a session of its own.
+# The views come from the flow SDC without its driving cells, since a
+# driving cell on the clock port goes into every arc. The derates stay,
+# so that the setup and hold arcs of the inputs carry the on-chip
+# variation of the block's own clock and data paths, which the level
+# above does not derate. Each corner is written in a session of its own.
 # $(1) stage database, $(2) views folder, $(3) 1 behind a built tree,
 # $(4) parasitics or empty
 define RUN_views
 	rm -rf $(2)
 	mkdir -p $(2) $(LOG_DIR)
-	grep -Ev '^\s*set_(timing_derate|driving_cell)\b' $(ABSTRACT_SDC_FILE) > $(2)/$(DESIGN_NAME).sdc
+	grep -Ev '^\s*set_driving_cell\b' $(ABSTRACT_SDC_FILE) > $(2)/$(DESIGN_NAME).sdc
 	grep -q create_clock $(2)/$(DESIGN_NAME).sdc
 	for corner in $(ABSTRACT_CORNERS); do \
 	  $(call ORFS_RUN,views_$(notdir $(2))_$$corner,$(PROJECT_DIR)/scripts/write_views.tcl) \
