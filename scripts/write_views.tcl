@@ -27,14 +27,6 @@ if {$tree} {
   set_clock_transition $::env(VIEW_TRANSITION) [all_clocks]
 }
 
-# The level above derates every arc of the view by its own 5%, so the
-# view SDC carries no derate. Macros with a typical view only keep the
-# part of their 10% that the 5% above leaves out.
-foreach master $::env(ABSTRACT_TYPICAL_ONLY) {
-  set_timing_derate -early -cell_delay [expr {0.90 / 0.95}] [get_lib_cells */$master]
-  set_timing_derate -late  -cell_delay [expr {1.10 / 1.05}] [get_lib_cells */$master]
-}
-
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {$::env(FLOW_SPEF) ne ""} {
   read_spef $::env(FLOW_SPEF)

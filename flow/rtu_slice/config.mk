@@ -105,6 +105,9 @@ CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
                   -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
 
+# each SRAM's own leaf buffer (cts.tcl)
+export CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
+
 # ==================================================================
 # Routing
 # ==================================================================
@@ -116,15 +119,14 @@ export POST_GLOBAL_ROUTE_TCL  = $(DESIGN_DIR)/route.tcl
 # ==================================================================
 
 # Views for the top: the LEF, and one Liberty view a corner written
-# from the flow SDC without derates and driving cells. Typical serves
-# the top's sign-off. The top mirrors the south row (MX).
+# from the flow SDC without its driving cells, derates included.
+# Typical serves the top's sign-off. The top mirrors the south row (MX).
 export ABSTRACT_CORNERS       = slow fast typical
 export ABSTRACT_LIBS_slow     = $(SLOW_LIB_FILES)
 export ABSTRACT_LIBS_fast     = $(FAST_LIB_FILES)
 export ABSTRACT_LIBS_typical  = $(foreach vt,$(ASAP7_USE_VT),$(call TT_LIBS,$(vt))) $(SRAM_LIB)
 export ABSTRACT_SDC_FILE      = $(SDC_FILE)
 export ABSTRACT_SYMMETRY      = X
-export ABSTRACT_TYPICAL_ONLY  = fakeram_256x64
 
 # The placed slice has no tree: its views take the slice's 200 ps
 # share of insertion delay and the 40 ps slew of the trial tree.

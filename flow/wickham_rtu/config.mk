@@ -156,16 +156,15 @@ export PRE_FINAL_REPORT_TCL    = $(DESIGN_DIR)/final.tcl
 # ==================================================================
 
 # Views for the chip, written as the slice's are: the LEF, and one
-# Liberty view a corner from the flow SDC without derates and driving
-# cells. Each corner reads the slice's view of the same corner. The
-# slice views carry the SRAMs' own derate, so none is added here.
+# Liberty view a corner from the flow SDC without its driving cells,
+# derates included. Each corner reads the slice's view of the same
+# corner.
 export ABSTRACT_CORNERS       = slow fast typical
 export ABSTRACT_LIBS_slow     = $(SLOW_LIB_FILES)
 export ABSTRACT_LIBS_fast     = $(FAST_LIB_FILES)
 export ABSTRACT_LIBS_typical  = $(foreach vt,$(ASAP7_USE_VT),$(call TT_LIBS,$(vt))) $(SLICE_TYPICAL_LIB)
 export ABSTRACT_SDC_FILE      = $(SDC_FILE)
 export ABSTRACT_SYMMETRY      = X Y
-export ABSTRACT_TYPICAL_ONLY  =
 
 # ==================================================================
 # Checks

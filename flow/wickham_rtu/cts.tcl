@@ -67,14 +67,12 @@ estimate_parasitics -placement
 # paths part from the top's own near the root. With the 5% derates and
 # no credit for the common path, inputs into the top's registers lost
 # up to 12 ps of hold there against this level's view (fast corner).
-# Record bits into the slices of columns 2 and 3 lost up to 3 ps, since
-# their registers lie late behind the slice pins' delay buffers. Their
-# hold is repaired with 20 ps more, which cost about 150 hold
-# buffers, and the constraints are read again.
+# Their hold is repaired with 20 ps more, and the constraints are read
+# again. Record bits into the slices need no such margin once the
+# slice views carry the slice's own derates (run flat_hold_views).
 set reference [at_mean_arrival clk_trace]
 set_input_delay {*}$reference -min -20 $config_in
 set_input_delay {*}$reference -min -20 $trace_scan_in
-set_input_delay {*}$reference -min -20 [get_ports {rec2_* rec3_* rec6_* rec7_*}]
 repair_timing -hold -hold_margin 10
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
