@@ -68,11 +68,13 @@ if {[llength $free] == 0} {
   utl::error FLW 162 "the register tree has no ungated leaf"
 }
 
-# Each SRAM joins the net that feeds the leaf nearest its clock pin,
-# one level above the leaves. Its longer wire brings the SRAM in with
-# the registers (192 to 206 ps against 195 to 199 ps, slow corner,
-# extracted), and the SRAMs' 50 ps of hold on every input is met
-# without buffers on the write data.
+# Each SRAM gets a clock buffer of its own beside its clock pin, fed
+# from the net that feeds the leaf nearest the pin, one level above the
+# leaves. The buffer is a leaf like the others, so the SRAM is clocked
+# with the registers and its 50 ps of hold on every input is met
+# without buffers on the write data. Hung on that net directly, a pair
+# of SRAMs (25 fF each) slowed the feed and every leaf behind it by up
+# to 58 ps (run slice_clock_sram).
 set feeds {}
 foreach leaf $free {
   foreach iterm [$leaf getITerms] {
@@ -83,6 +85,9 @@ foreach leaf $free {
   }
 }
 
+set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
+set units [$block getDbUnitsPerMicron]
+set index 0
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getType] ne "BLOCK"} {
     continue
@@ -95,20 +100,31 @@ foreach inst [$block getInsts] {
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  set net "NULL"
+  set feed "NULL"
   set best_distance 1e18
-  foreach {leaf feed} $feeds {
+  foreach {leaf net} $feeds {
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set net $feed
+      set feed $net
       set best_distance $distance
     }
   }
+
+  # buffer just west of the pin, legalized below
+  set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
+  set net [odb::dbNet_create $block sram_clock_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $feed
+  [$buffer findITerm Y] connect $net
   $pin connect $net
-  utl::info FLW 164 [format "%s/clk on %s, %.1f um from the nearest leaf" [$inst getName] [$net getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  $buffer setLocation [expr {[$box xMin] - 2 * $units}] [expr {$y - $units / 2}]
+  $buffer setPlacementStatus PLACED
+  incr index
+  utl::info FLW 164 [format "%s/clk on its own buffer from %s, %.1f um from the nearest leaf" \
+    [$inst getName] [$feed getName] [expr {$best_distance / double($units)}]]
 }
+global_connect
 
 # ==================================================================
 # Constraints and repair
@@ -125,11 +141,12 @@ set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
 
 # Setup is repaired in functional mode, as at placement, and hold with
-# scan_en free, so that shift paths get their hold buffers too.
+# scan_en free, so that shift paths get their hold buffers too. The
+# hold margin covers what sign-off reads below the flow (route.tcl).
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -repair_tns 100
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 16
 
 detailed_placement
 check_placement

@@ -3,13 +3,14 @@
 # Hold repaired again at global route, with margin
 # ------------------------------------------------------------------
 
-# The stock repair at global route aims at zero hold slack. Hold inside
-# a block reads 4 to 6 ps worse in flat timing than alone, so it is
-# repaired again here to the 10 ps of the clock-tree repair, and the
-# new buffers are routed in.
+# The stock repair at global route aims at zero hold slack. Sign-off,
+# with one corner loaded, read the record inputs' hold 8 ps below this
+# stage's figure (run slice_clock_sram), so it is repaired again here
+# to the 16 ps of the clock-tree repair, and the new buffers are routed
+# in.
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -global_routing
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 16
 
 global_route -start_incremental
 detailed_placement
