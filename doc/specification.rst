@@ -744,9 +744,37 @@ straps over the whole die, joined to the slices' M6 pins, and a mesh on
 M8 and M9. The top is fed at bump sites every 50 um for each rail, as
 points on the M9 straps under a 16 um pad. From the die's lower left
 corner, the VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps
-at (50 + 50i, 25 + 50j) um. The static drop limit of 3%
-per rail is shared as 1% inside a slice and 2% in the top grid, at 2 mW
-for each SRAM.
+at (50 + 50i, 25 + 50j) um, 72 and 66 of them. The static drop limit of
+3% per rail is shared as 1% inside a slice and 2% in the top grid.
+
+The drop is analysed at the workload's power, with 2 mW added to each
+SRAM's own Liberty power. That gives about 5.2 mW an SRAM and 41.3 mW of
+a slice's 68.4 mW, against the 2 mW an SRAM that the plan named, so the
+drop figures are on the safe side (run top_signoff_review).
+
+The M8 and M9 straps are sized from the current that they carry. The
+eight slices and the top draw 0.56 W, 0.80 A at 0.7 V, so a VDD bump
+carries 11.1 mA and a VSS bump 12.1 mA. The drop across the mesh grows
+with the sheet resistance of one rail, R = rho p / w, where rho is
+0.4 ohm per square on M8 and M9, w is the strap width and p the pitch of
+one rail's straps. The M7 straps and the vias down to the slices' pins
+add a part that does not depend on R. The first grid (w = 1.6 um,
+p = 10.8 um, R = 2.7 ohm) dropped 3.50% on VDD, and a trial with
+R = 1.08 ohm dropped 1.79% (runs top_signoff_review and top_grid), so
+the mesh takes 1.06% per ohm at 11.1 mA a bump and the rest is 0.65%.
+The factor, 0.67 I R / V per bump, is about five times that of a sheet
+fed at a point, because each slice's current rises through its own pins
+rather than spreading evenly.
+
+With 10% of the 2% share kept in hand, the mesh may take 1.15%, so R
+must stay under 1.09 ohm on VDD and, at 12.1 mA a bump, under 1.00 ohm
+on VSS before its own fixed part. The straps are 2.0 um wide, the widest
+that the grid generator joins with its via arrays, and a rail's straps
+repeat every 5.4 um with 0.7 um between VDD and VSS. That is R = 1.08 ohm
+and a pitch equal to that of the M7 straps below, so every M7 strap meets
+an M8 strap of its rail. The mesh covers 74% of M8 and M9, which carry
+no signals in the top. Together with a slice's own 0.92%, each rail stays
+under its 3% (table in runs/checks.rst).
 
 15 Port budgets
 ===============
