@@ -11,6 +11,7 @@
 #   make check-channels          channels and orientations of the slices
 #   make check-utilization       utilization of the final slice
 #   make check-flat-timing       both levels timed flat from their sign-off runs
+#   make check-ir-sum            slice and top static drop summed per rail
 #   make check-cases             each check on its bad input, which must fail
 #
 # The checks read the stage databases as they stand and build none.
@@ -224,6 +225,10 @@ check-cases: $(SCAN_MODELS)
 	$(call expect_failure,utilization_target,check-utilization UTILIZATION_TARGET=45 \
 	  CHECKS_DIR=$(CASES_DIR)/utilization,^utilization rtu_slice: FAIL)
 
+# a top drop that passes its own share but not the sum
+	$(call expect_failure,ir_sum_top_over,check-ir-sum IR_SUM_TOP=$(PROJECT_DIR)/tests/cases/ir_sum_top_over.json \
+	  CHECKS_DIR=$(CASES_DIR)/ir_sum,^ir-sum: FAIL)
+
 # a slice whose wires are twenty times as resistive
 	@mkdir -p $(CASES_DIR)/flat/slice/layout $(CASES_DIR)/flat/slice/parasitics
 	@test -f $(FLAT_SLICE)/layout/final.v || { echo "cases: FAIL, no slice sign-off netlist"; exit 1; }
@@ -263,3 +268,20 @@ check-flat-timing:
 	$(call RUN_flat_timing,shift,FF,$(call FLAT_LIBS,FF),$(FLAT_DIR)/shift_FF)
 	@grep -hE '^flat' $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log $(FLAT_DIR)/shift_SS.log $(FLAT_DIR)/shift_FF.log
 	@! grep -q '^exit status' $(FLAT_DIR)/func_SS.log $(FLAT_DIR)/func_FF.log $(FLAT_DIR)/shift_SS.log $(FLAT_DIR)/shift_FF.log
+
+# ==================================================================
+# Static drop per rail
+# ==================================================================
+
+# The slice's drop and the top's add up on every rail, and each rail
+# must stay within the 3% limit of the specification's power section.
+IR_SUM_SLICE ?= $(PROJECT_DIR)/build/signoff/rtu_slice/report.json
+IR_SUM_TOP   ?= $(PROJECT_DIR)/build/signoff/wickham_rtu/report.json
+IR_SUM_LIMIT ?= 3
+
+.PHONY: check-ir-sum
+checks: check-ir-sum
+
+check-ir-sum:
+	@mkdir -p $(CHECKS_DIR)
+	$(PROJECT_DIR)/scripts/ir_sum.py $(IR_SUM_SLICE) $(IR_SUM_TOP) $(IR_SUM_LIMIT) | tee $(CHECKS_DIR)/ir_sum.log
