@@ -124,3 +124,144 @@ T5    the fit of a cycle needs the residue of    already         allocator keeps
 T6    comparators match fields that the record   already         a field hits only when present               ``test=config`` (store address with
       does not use                               handled         (specification, section 5.8)                 ``st_be`` 0, vector 0 on ordinary records)
 ====  =========================================  ==============  ===========================================  ==========================================
+
+5 Centered-trigger change (revision 2)
+======================================
+
+The change that adds the centered trigger of revision 2 was reviewed
+against the requirements, the whole specification and the interface
+description, by a reader who had no part in it. The cycle claims of
+section 5.10 were checked against the write-enable logic, the ring, the
+allocator, the chunk stage and the slice registers of revision 1, which
+the change reuses. Each case was worked from a hit record valid at the
+slice pins in cycle 0, with the flush in cycle 2 and the stop line taken
+by the ring in cycle 4 + j. The cases were a second stop hit, a hit near
+a ``CTRL`` write that sets or clears bit 4, an opposite point across the
+wrap, trace disable, ``CTRL.flush``, ``halt_in``, a halt and a reset of
+either domain alone before the opposite point, a register access in the
+first cycle after each reset, stream mode, the flush's padding against
+``line_stop``, the registers and ready range after the stop with a
+decode from them, a trace start after a centered stop, a hit before the
+ring has wrapped, the side table at T and the block after it, overflow
+on the way, and the revision check.
+
+The findings are listed below. None of them changes the architecture of
+the change, and all six were taken into the specification and the
+interface description.
+
+====  =========================================  ========  ==============================================  ==========================================
+Id    Failing case                               Severity  Fix                                             Test or run
+====  =========================================  ========  ==============================================  ==========================================
+C1    A stop hit on the first chunk of a         medium    Taken with a better fix. The write-enable       test=center, case start_hit, run once
+      circular trace with r + n = 32 (13-byte              logic keeps no mode register and reads          after a stream trace and once after a
+      sync packet, 7-byte timestamp and 12                 ring_mode, which holds the new trace's mode     circular trace
+      bytes of records) emits line 0 with                  from the cycle of ring_start on, so no cycle
+      line_stop in the start cycle s, so                   judges a stop line by the previous trace's
+      ring_start and the stop line reach the               mode, and one flop is saved. A capture in that
+      write-enable logic together in cycle                 cycle wins over the clear, so P = 0 and
+      s + 2. Rule 2 needs the trace's mode, but            T = 256.
+      a mode register loaded at ring_start
+      still holds the previous trace's mode
+      (after a stream trace the hit stops the
+      ring, after a circular one it is
+      captured), and the clear of CAPTURE at
+      the start meets its load.
+C2    Side-table gate at T. With T = 271         medium    Taken with a better fix. Flags set when the     test=center, cases table_enter (T = 271,
+      (T[3:0] = 15) and r = 40, the cycle that             ring takes T - 2 and T - 1 mark the next line.  r = 40) and table_sync (T = 263); slice
+      takes line 270 carries the enter of block            An enter is then ignored by a registered flag   ECO timing run
+      17 (third line of the window). With                  alone, which also holds whether T ends its
+      T = 263, the cycle that takes 263 carries            block, and a sync write by a flag and
+      a sync write for line 264. The text asks             chunk_offset[6:5], its distance in lines from
+      for a compare of each write's line with              the line taken. The proposal's compare of the
+      T + 1 and T + 2 in the cycle it arrives,             write's block with block(T) + 1 would still
+      on the path from the S3 registers to the             have stood on the enable path. Ask for the ECO
+      enables of the 32 clock-gated side-table             timing report of the side-table enables.
+      entries, in a slice whose worst setup
+      slack is 30.7 ps (run
+      slice_signoff_review).
+C3    The change gives no size for the ECO. A    medium    Taken. Section 5.10 gives 15 registers and      ECO run record of both levels (cells added
+      count from 5.10 gives 13 flops (center,              about 113 cells (73 in the write-enable logic,  plus moved, from the ECO report), ECO
+      capture valid, P, mode, delayed                      15 in the slice registers, about 25 of          sign-off of slice and top
+      writer_active), about 40 gates for the T             repair), placed beside the write-enable logic
+      compare, flags, rules and gating, about              outside the pair channels, the 11 new nets and
+      22 for the CTRL bit 4 and CAPTURE read-              4 new branches, and the top's ID change at 0
+      back, and about 20 scan and hold buffers,            cells.
+      near 100 cells. The new nets
+      (writer_active, center, ring_mode in, 10
+      CAPTURE bits out) run into the macro
+      channels that the requirements name as
+      the pin-access risk, and the top's ID
+      constant (bits 9:8 from 01 to 10) is not
+      listed as a top change.
+C4    Section 2.2 keeps four slice chains of     low       Taken. The chains may differ by one flop, and   scan shift simulation on the revision-2
+      equal length, and the new registers join             section 2.2 gives 1,674, 1,674, 1,674 and       slice netlist
+      them. Thirteen flops (or twelve, with the            1,673 for revision 2 against 1,670 each for
+      mode taken from the drain) cannot be                 revision 1.
+      shared equally among four chains.
+C5    Section 5.10 says that a trace starting    low       Word the case as a capture in the first pass    test=center, cases first_pass (P = 88
+      at line 0 which captures P below 256 has             of the ring (the ring has not wrapped since     after 88 lines), second_pass (P = 88 after
+      not wrapped at T. Every circular trace               the start), and say that P of 256 or above in   600 lines), first_pass_high (P = 300)
+      starts at line 0. A trace that wrote 600             the first pass follows the table.
+      lines and captures P = 88 has wrapped,
+      and its range follows the table (248
+      lines before the trigger, from line 352),
+      not the rule for the first pass.
+C6    Second hit during the hold. With j = 2, a  low       State that a stop hit whose S2 cycle lies in    test=center, cases second_hit_hold (j = 2,
+      stop hit on records valid in cycles 0 and            the hold adds no line, that its records are     hits in cycles 0 and 1) and
+      1 puts the second hit's S2 cycle in the              among those counted after P, and that a line    second_hit_late (hit 40 lines after P)
+      hold, where no chunk is placed. Its flush            taken under rule 3 does not close the written
+      adds no line, and its mark falls on P                range.
+      again, so no second stop line exists and
+      the second trigger record is only counted
+      by the overflow packet. Rule 3 and the
+      second row of the interface table suggest
+      a stop line of its own, and neither says
+      that a second hit's line does not close
+      the written range.
+====  =========================================  ========  ==============================================  ==========================================
+
+The following cases were worked and found to have one outcome each.
+
+- ``CTRL`` write near a hit: the value held in cycle 4 + j governs, so a
+  write with ``reg_valid`` in cycle t governs when t is at most 2 + j,
+  and a write 16 cycles ahead at the pins always does.
+- Trace disable near a hit: with t at most j the writer is idle in
+  cycle 3 + j and the ring stops at P as in revision 1. With t = j + 1
+  P is captured, and the disable's flush (or its stop without a line)
+  ends writing, so ``STOP`` - ``CAPTURE`` (modulo 512) gives the
+  lines after P.
+- Opposite point across the wrap: P = 300 gives T = 44, the drain sees
+  the wrap at line 0 and the range starts at line 48.
+- ``CTRL.flush``, ``halt_in`` and overflow on the way: circular flushes
+  pad and go on at the next line, their lines count among the 256, and
+  overflow packets are placed as usual.
+- A stop comparator that halts its own core: the writer moves only on
+  ``ts_sync``, which takes up to about 1,170 timestamps to reach T,
+  and never reaches it with ``TS_SYNC.shift`` at 0. The text states
+  this.
+- Trace reset alone clears the capture with the trace, a fabric reset
+  alone leaves the capture and the writing to T running, and the first
+  request after either reset reads ``CAPTURE`` and ``CTRL.center`` as
+  the text states.
+- Stream mode: the mode taken at the start decides, so a stop hit stops
+  the ring and ``CAPTURE`` stays 0.
+- Padding and ``line_stop``: for r + n of 32, 33 to 64 and 65 to 80 the
+  allocator marks the last of one, two or three lines, which matches
+  the table for j, and every such line holds a byte of the hit cycle's
+  chunk.
+- Decode after a centered stop: ``CAPTURE`` gives P, ``STOP`` gives T,
+  and the range runs from block(T) + 1 (entry from the earlier pass)
+  through T with 497 + P[3:0] lines. A decoder starts at the first
+  burst whose header has a valid sync entry and finds the trigger among
+  the last records that end in P. Line P + 1 starts on a packet
+  boundary, with an overflow packet first when records were held.
+- Hit before the ring has wrapped: P = 88 in the first pass gives a
+  range from line 0 to T = 344.
+- Side table at T: the block after T's block keeps its entry, and T's
+  block is valid only with a sync packet that starts at or before T,
+  which the decoder discards when it runs past T.
+- Trace start after a centered stop: a disable and an enable are
+  needed, the disable's stop line meets a stopped ring and is ignored,
+  and the start waits for an empty window.
+- Revisions: ``ID[15:8]`` reads 1 or 2, and ``CTRL`` bit 4 reads back
+  only in revision 2.

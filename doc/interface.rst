@@ -139,6 +139,48 @@ core                                           rises, so it is traced once and r
                                                resume.
 =============================================  ===============================================================
 
+The cases below arise only in revision 2, where a stop hit in a circular
+trace with ``CTRL.center`` set is captured and the ring stops 256 lines
+later. The specification, section 5.10, gives their cycle rules.
+
+=============================================  ===============================================================
+Case                                           Outcome
+=============================================  ===============================================================
+stop hit and a ``CTRL`` write that sets or     The value of ``CTRL.center`` held when the ring takes the hit's
+clears ``center``                              stop line governs. Seen from the top's pins, a write whose data
+                                               word moved on ``cfg_in`` at least 16 cycles before the hit
+                                               record was valid governs. Closer than that, the order is free.
+stop hit and trace disable                     When the writer is still active in the cycle before the ring
+                                               takes the hit's stop line, the line is captured and the disable
+                                               ends writing short of the opposite point. Otherwise the ring
+                                               stops as in revision 1 and nothing is captured. Seen from the
+                                               top's pins, a disable whose data word moved at least 16 cycles
+                                               before the hit record was valid comes first. Closer than that,
+                                               the order is free.
+second stop hit while a line is captured       Its flush pads the residue and drops records as for any stop
+                                               hit, and writing goes on to the opposite point. ``CAPTURE``
+                                               keeps the first line, and the second stop line does not
+                                               close the written range. A hit whose records reach the
+                                               allocator while the first hit's flush lines still leave adds
+                                               no line, and its records are counted by the overflow packet
+                                               after the captured line.
+stop hit on the first chunk of a circular      The capture wins over the clear of ``CAPTURE`` by the start,
+trace                                          and the new trace's mode governs: with a window of exactly
+                                               one line, ``CAPTURE`` reads line 0 and the ring stops after
+                                               line 256.
+trace disable while a line is captured         Writing ends at the last line of the disable's flush, or at the
+                                               opposite point when the flush reaches past it. ``CAPTURE``
+                                               keeps its line and ``STOP`` gives the last line.
+flush request or halt while a line is          Served as a circular flush, and writing goes on at the next
+captured                                       line. The padded lines count among the 256. A halted core
+                                               adds no records until its resume.
+opposite point and a stop line on one line     The ring stops after that line.
+trace reset while a line is captured           The trace ends. ``CTRL.center`` and ``CAPTURE`` read 0.
+fabric reset while a line is captured          Writing and the capture go on.
+stop hit in a stream trace with                The ring stops as in revision 1 and ``CAPTURE`` stays 0.
+``CTRL.center`` set
+=============================================  ===============================================================
+
 4 Registers
 ===========
 
@@ -147,20 +189,21 @@ core                                           rises, so it is traced once and r
 
 Slice registers are word-addressed, as the next table shows. Reserved
 bits read as 0 and ignore writes. They are reached through target
-``s`` of a configuration packet.
+``s`` of a configuration packet. The fields marked revision 2 are
+reserved in revision 1.
 
 ========  ================  ======  =================================================
 Address   Name              Access  Fields
 ========  ================  ======  =================================================
 0x00      ``CTRL``          RW      [0] enable, [1] mode (0 stream, 1 circular),
-                                    [2] flush (write 1, reads 0), [4] reserved for
-                                    the centered-trigger mode
+                                    [2] flush (write 1, reads 0), [4] center,
+                                    the centered trigger (revision 2)
 0x01      ``STATUS``        RO      [8:0] next line of the writer, [9] writer active,
                                     [10] stopped, [21:16] blocks ready
 0x02      ``STOP``          RO      [8:0] last line written before the stop, [31] valid
 0x03      ``DROPPED``       RO      records dropped by overflow, saturating
 0x04      ``LOST``          RO      lines lost in the ring, saturating
-0x05      ``CAPTURE``       RO      reserved for the centered-trigger mode, reads 0
+0x05      ``CAPTURE``       RO      revision 2: [8:0] captured line, [31] valid
 0x10+8k   ``CMPk_VAL_LO``   RW      comparator value [31:0]
 0x11+8k   ``CMPk_VAL_HI``   RW      comparator value [63:32]
 0x12+8k   ``CMPk_MSK_LO``   RW      comparator mask [31:0]; 1 compares the bit
@@ -168,6 +211,10 @@ Address   Name              Access  Fields
 0x14+8k   ``CMPk_CTRL``     RW      [2:0] field select, [7:4] lane enable,
                                     [8] stop action, [9] trigger action
 ========  ================  ======  =================================================
+
+``STOP`` reads 0 until the ring stops, and ``CAPTURE`` reads 0 until a
+line is captured. Both are cleared at a trace start. ``CTRL.center``
+takes effect only in a circular trace (specification, section 5.10).
 
 Comparator ``k`` exists for ``k < COMPARATORS``, and its addresses read
 0 otherwise.
@@ -180,7 +227,7 @@ Top registers are at target 8, as listed below.
 ========  ================  ======  =================================================
 Address   Name              Access  Fields
 ========  ================  ======  =================================================
-0x00      ``ID``            RO      [31:16] ``0x5754``, [15:8] revision 1,
+0x00      ``ID``            RO      [31:16] ``0x5754``, [15:8] revision (1 or 2),
                                     [7:0] ``COMPARATORS``
 0x01      ``TS_LO``         RO      timestamp [31:0]; the read also latches [47:32]
 0x02      ``TS_HI``         RO      [15:0] timestamp [47:32] latched by the last
@@ -198,6 +245,7 @@ Bit ``8s+k`` of a core's sources selects comparator ``k`` of slice
 5 Reset values
 ==============
 
-After a trace reset every register above is 0 but ``ID``. After either
-reset, the first beat on ``trace_data`` is a header. Section 9 of the
-specification gives the behaviour of each reset alone.
+After a trace reset every register above is 0 but ``ID``, in both
+revisions. After either reset, the first beat on ``trace_data`` is a
+header. Section 9 of the specification gives the behaviour of each reset
+alone.

@@ -35,6 +35,14 @@ The number of comparators in a slice is the package parameter
 ``COMPARATORS`` of ``rtu_pkg``. The top instantiates the slice without a
 parameter override.
 
+The design is delivered in two revisions. Revision 1, the base, stops
+the trace ring at a breakpoint. Revision 2 adds the centered-trigger
+mode of section 5.10 to the slice and reads 2 in the revision field of
+the top's ``ID`` register. It is built as an ECO on the routed
+databases of revision 1, with macros, pins and clock tree unchanged.
+Where this specification does not name a revision, the text applies to
+both.
+
 2 Clocks, resets and modes
 ==========================
 
@@ -61,11 +69,22 @@ typical only.
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` is 1 and
 both clocks run at 100 MHz. Every register is a scan register. Each chain
 holds registers of one clock only, so no lockup latch is needed. A slice
-has four chains of equal length, and the top has two (``scan_in[32]`` on
-``clk_trace``, ``scan_in[33]`` on ``clk_fabric``). Slice ``s`` uses
-``scan_in[4s+3:4s]`` and ``scan_out[4s+3:4s]``. Clock gates
-(``rtu_clock_gate``) are forced open by ``scan_en``. No chain ends on the
-first stage of a synchronizer.
+has four chains, and the top has two (``scan_in[32]`` on ``clk_trace``,
+``scan_in[33]`` on ``clk_fabric``). Slice ``s`` uses ``scan_in[4s+3:4s]``
+and ``scan_out[4s+3:4s]``. Clock gates (``rtu_clock_gate``) are forced
+open by ``scan_en``. No chain ends on the first stage of a synchronizer.
+
+In revision 2 the 15 registers of the centered-trigger mode (5.10) join
+the slice's existing chains and clock leaves, so the chains may differ by
+one flip-flop. The slice chain lengths are given in the following table.
+The top's chains are the same in both revisions.
+
+==========  ==========  ==========================
+Revision    Registers   Chains 0 to 3
+==========  ==========  ==========================
+1           6,680       1,670 each
+2           6,695       1,674, 1,674, 1,674, 1,673
+==========  ==========  ==========================
 
 2.3 Resets
 ----------
@@ -303,10 +322,11 @@ these lines are counted as lost, and the next header of the slice marks
 the first pad line of a burst that was cut (5.7). Writing never waits.
 
 In circular mode, the writer goes round all 512 lines and nothing is
-drained. A stop (5.5) ends writing. The ready range is then every block
-from the oldest complete one to the block of the last line: from block 0
-when the ring has not wrapped since the trace start, and otherwise from
-the block after the last line's block. The line pointer of the last line
+drained. A stop (5.5) ends writing, and in revision 2 a centered
+trigger (5.10) ends it 256 lines after the captured line. The ready
+range is then every block from the oldest complete one to the block of
+the last line: from block 0 when the ring has not wrapped since the
+trace start, and otherwise from the block after the last line's block. The line pointer of the last line
 is readable in ``STOP``.
 
 5.5 Flush and stop
@@ -355,7 +375,10 @@ allocator itself does not stop, but it places no chunk until the stop
 flush's last line has left, so that no side-table write of a later
 block reaches the ring before ``line_stop``. Records valid in those
 cycles are dropped and counted by the next overflow packet. In stream
-mode the half is closed as for a flush.
+mode the half is closed as for a flush. In revision 2, when the trace
+is circular and ``CTRL.center`` is set, the write-enable logic captures
+the line that carries ``line_stop`` instead of stopping at it, and the
+ring stops 256 lines later (5.10).
 
 Trace disable makes the next active cycle a flush cycle, after which the
 writer is idle. In circular mode that flush also carries ``line_stop``,
@@ -433,7 +456,8 @@ Select  Field                Present when
 
 Fields narrower than 64 bits are zero-extended. A hit on any lane with
 the trigger action sets ``bp_hit[k]`` for one cycle, two cycles after
-the record's S0 cycle. A hit with the stop action stops the ring (5.5).
+the record's S0 cycle. A hit with the stop action stops the ring (5.5),
+or in revision 2 starts a centered trigger (5.10).
 Comparators work whether tracing is enabled or not.
 
 5.9 Halt
@@ -451,6 +475,240 @@ compared again, so a held record that matches a comparator does not set
 ``bp_hit`` again after a resume write. The first lanes taken after a
 resume are those of the cycle after the first cycle with ``halt_req``
 low.
+
+5.10 Centered trigger (revision 2)
+----------------------------------
+
+In revision 2 a stop hit can be placed in the middle of the ring. The
+mode applies to a circular trace while ``CTRL.center`` is set. A stop
+hit then makes the same flush as in 5.5, with its padding, its hold of
+the allocator and ``line_stop`` on the flush's last line. The ring's
+write-enable logic writes that line, loads its index P into ``CAPTURE``
+and goes on writing. The opposite point is line T = (P + 256) mod 512,
+which is P with bit 8 inverted, at the same SRAM address in the other
+half. The ring takes T as its last line and then stops as after a stop
+in revision 1: ``STOP`` reads T, ``STATUS.stopped`` is set, later lines
+and side-table writes are ignored until the next trace start, and the
+written range becomes ready (5.4). A capture does not close the written
+range, so no block is ready and nothing is drained before the ring
+stops. When P is 256 or above, the way to T passes from line 511 to
+line 0, which is the usual wrap of a circular trace. The lines of any
+flush on the way count among the 256.
+
+P is the last line of the hit cycle's flush, rather than the line being
+filled in the hit cycle or the line after the flush. It already carries
+``line_stop``, so the capture needs no new signal from the front, and
+it marks the trigger in the data. The records of the hit cycle are the
+last records that end in line P, and only an overflow packet (when
+lanes were dropped) and pad bytes follow them there. A decoder finds
+the trigger record among them with the stop comparator's settings, or
+in the count of that overflow packet when the trigger's lane did not
+fit (5.2). The allocator places no chunk while the flush's lines
+leave, so the records of up to two cycles after the hit cycle (j
+cycles, below) are dropped, and the first chunk after line P carries an
+overflow packet that counts them.
+
+After a centered stop, the ready range holds the lines in the
+following table, with indices modulo 512. It starts at the first line of
+the block after T's block, whose side-table entry is kept from the
+earlier pass.
+
+=============================  ==============  ===============================================
+Lines                          Count           Content
+=============================  ==============  ===============================================
+P - 240 - P[3:0] to P - 1      240 + P[3:0]    records before the trigger
+P                              1               end of the hit cycle's records, then padding
+P + 1 to T                     256             records after the trigger
+=============================  ==============  ===============================================
+
+The one exception is a capture in the first pass of the ring, which
+starts at line 0 with the trace and ends when the writer first passes
+line 511. When P is below 256 there, T lies in the same pass and the
+ring has not wrapped at T, so the range starts at line 0 and holds P
+lines before the trigger (P = 88 gives lines 0 to 344). A capture in the
+first pass with P of 256 or above reaches T across the wrap and follows
+the table, as does every capture after the first pass. A trace that has
+written 600 lines and captures P = 88 thus has a range from line 352,
+with 248 lines before the trigger. ``STATUS[8:0]`` is the allocator's
+next line, which moves on after the ring stops in either revision, so P
+and T are read from ``CAPTURE`` and ``STOP``.
+
+Writing ends at T without a flush, so a packet that continues past T is
+cut, and a decoder discards a packet that runs past the last line of
+the range. Nothing after T reaches the side table. The allocator can
+send side-table writes for lines above T together with lines T - 1 and
+T, before the ring has stopped: the enter of block(T) + 1, and a sync
+packet placed in line T + 1 or T + 2. Once P is captured these writes
+are ignored. The block after T's block thus keeps its entry from the
+earlier pass, and T's block has a valid entry only when its sync packet
+starts at or before T.
+
+The gate is formed from registers, so that no compare with T lies on
+the path to the enables of the 32 side-table entries. Lines are taken in
+order in a circular trace, so the write-enable logic compares each line
+that it takes with T - 2 and sets a flag on a match. From the next line
+taken on it knows that the next line is T - 1, and after that T. A sync
+packet lies ``chunk_offset[6:5]`` lines after the line taken with it.
+The gate then works as the following table gives. The flags are cleared
+by the stop and by a trace start.
+
+=====================  ==============================  =================================
+Next line taken        Sync write ignored              Every enter ignored when
+=====================  ==============================  =================================
+T - 1                  ``chunk_offset`` is 64          T is the last line of its block
+T                      ``chunk_offset`` is 32 or more  T is one of the last two lines
+                                                       of its block
+=====================  ==============================  =================================
+
+The write-enable logic applies the following rules, in this order, to
+each line that it takes while the ring is not stopped. The mode of the
+trace is the one taken at its start, and ``CTRL.center`` is the value
+held in the cycle in which the ring takes the line. A ``line_stop``
+without a line counts as one on the last line written (section 10).
+
+The write-enable logic reads the mode from ``ring_mode``, which holds
+the new trace's mode from the cycle of ``ring_start`` on, and keeps no
+copy of it. A stop line that arrives with ``ring_start`` is therefore
+judged by the new trace's mode, and a capture in that cycle wins over
+the clear of ``CAPTURE`` by the start. A stop hit on the first chunk of
+a circular trace whose window is exactly one line (a 13-byte sync
+packet, a 7-byte timestamp and 12 bytes of records) gives P = 0 and
+T = 256, whatever the mode of the trace before.
+
+1. Line T, while P is captured, is written and ends writing.
+   ``STATUS.stopped`` is 1, and ``STOP`` reads T with its valid bit,
+   from the next cycle.
+2. A line with ``line_stop``, while no line is captured, is captured
+   when the trace is circular, ``CTRL.center`` is 1 and the writer was
+   active (``STATUS`` bit 9) in the cycle before. ``CAPTURE`` reads P
+   with its valid bit from the next cycle, and ``STATUS.stopped`` stays
+   0. Otherwise the ring stops after the line as in revision 1.
+3. A line with ``line_stop``, while P is captured, is written. When the
+   writer was active in the cycle before, it comes from a second stop
+   hit and writing goes on to T. Otherwise the ring stops after it as
+   in revision 1. ``CAPTURE`` keeps P in both cases.
+
+A line taken under rule 2 or the first case of rule 3 does not close the
+written range, so nothing becomes ready before the ring stops. A stop
+hit whose S2 cycle lies in the hold of an earlier stop flush (5.5) adds
+no line and no stop line of its own, because its flush mark falls on
+the line that already carries ``line_stop``. Its records are dropped
+with the others of the hold and counted by the overflow packet of the
+first chunk after P. With j = 2, hits on records valid in cycles 0 and
+1 thus give one stop line, P, and the second trigger record appears
+only in that count.
+
+The activity test tells the stop line of a hit from that of a trace
+disable (5.5), which the allocator sends only after the writer has gone
+idle. The writer is idle from 3 cycles after the ``reg_valid`` of a
+write that clears ``CTRL.enable``.
+
+Take a hit record that is valid at the slice pins in cycle 0. The
+allocator makes its flush in cycle 2. The flush's lines leave the
+allocator one a cycle, the first in cycle 2 when the window of that
+cycle (``r + n``, 5.2) holds a full line and in cycle 3 otherwise, and
+the ring takes each line 2 cycles after it leaves. The ring thus takes
+the stop line in cycle 4 + j, with j as the following table gives.
+
+=========================  ===
+``r + n`` in cycle 2       j
+=========================  ===
+32                         0
+1 to 31, or 33 to 64       1
+65 to 80                   2
+=========================  ===
+
+A ``CTRL`` write with ``reg_valid`` in cycle t takes effect in cycle
+t + 2 (section 8). Its value of ``CTRL.center`` therefore governs the
+hit when t + 2 is at most 4 + j, and the earlier value governs
+otherwise. A write that clears ``CTRL.enable`` with t at most j leaves
+the writer idle in cycle 3 + j, so the hit stops the ring as in
+revision 1 and nothing is captured. With t at most 0 the hit already
+finds tracing disabled, and the disable's own flush stops the ring.
+
+``CTRL.center`` is read at each stop line, unlike ``CTRL.mode``, which
+is taken at the trace start. It can be set or cleared during a trace,
+and once P is captured it no longer matters. A flush by ``CTRL.flush``
+or ``halt_in`` on the way to T pads the residue as any circular flush
+does, and writing goes on at the next line. A halt does not end the
+mode, but the halted core retires nothing until its resume, so the
+writer moves on only when ``ts_sync`` makes a timestamp pending (5.2).
+A stop comparator that also halts its own core through the
+cross-trigger matrix therefore leaves the ring short of T until
+software resumes the core or disables the trace. A trace disable on the way ends writing at
+the last line of its flush (rule 3), or at T when that flush reaches
+past T (rule 1), and (``STOP`` - ``CAPTURE``) mod 512 lines then follow
+the captured line. A trace start clears
+``CAPTURE`` together with the stop.
+
+In a stream trace ``CTRL.center`` is held and read back but has no
+effect. A stop hit stops the ring as in revision 1 and ``CAPTURE``
+stays 0. Centering would gain nothing there, because the halves written
+before the trigger are already ready for the funnel, and the lines after
+it reach the funnel for as long as the trace goes on. The opposite point
+would also not lie 256 lines after the trigger, since a stream flush
+moves the writer to line 0 of the other half.
+
+A trace reset ends the mode with the trace. ``CTRL.center`` and
+``CAPTURE`` read 0 afterwards and the ring is empty (9.1), so a capture
+in progress is lost. A fabric reset alone does not reach the slices. A
+capture and the writing towards T go on through it, and only the drain
+of a ring that has already stopped is affected (9.4). The top sends no
+register request in a slice's first cycle after a trace reset (2.3).
+The first request that the slice takes reads ``CTRL.center`` and
+``CAPTURE`` as 0, and a ``CTRL`` write in it takes effect 2 cycles
+after its ``reg_valid`` like any other. A request in the first cycle
+after a fabric reset finds both registers as they were.
+
+Software tells the revisions apart by ``ID[15:8]``, which reads 1 or 2.
+In revision 2, ``CTRL`` bit 4 also reads back as written. In revision 1
+it is reserved, as ``CAPTURE`` is, so writes to either are ignored,
+both read 0, and a stop hit stops the ring whatever was written to bit
+4.
+
+In revision 2 the write-enable logic holds the captured line and its
+valid bit, compares the index of each line that it takes with T - 2,
+and gates the close and the side-table writes as above. It reads the
+trace's mode from ``ring_mode``, and takes ``writer_active`` from the
+allocator through one register, which gives the value of the cycle
+before (section 10). ``CTRL.center`` is one more bit of the slice
+registers, and the top's ``ID`` holds the revision as a constant. The
+front and the drain are the same in both revisions.
+
+The change is sized in the following table, from a synthesis of each
+changed module alone with the project's synthesis script. The cells
+include the registers, and the limit is 250 cells added or moved on the
+routed slice. The new cells of the write-enable logic are placed beside
+its present cells, between the SRAM pairs and outside the 8.1 um pair
+channels (12.1), so that no new cell stands in a channel and only the
+nets named below cross it.
+
+===============================  =========  =========  ==============================================
+Part                             Registers  Cells      Placed
+===============================  =========  =========  ==============================================
+write-enable logic               14         73         beside the write-enable logic
+slice registers                  1          15         with the slice registers (``CTRL.center`` and
+                                                       the ``CAPTURE`` read-back)
+hold and scan repair                        about 25   beside the new registers (estimate)
+slice total                      15         about 113
+top ``ID`` constant                         0          top registers
+===============================  =========  =========  ==============================================
+
+The new registers are ``capture_valid``, ``capture_line[8:0]``,
+``active_previous``, ``opposite_near``, ``opposite_next`` and
+``enter_hold`` of the write-enable logic, and ``trace_center`` of the
+slice registers. Every register of revision 1 keeps its name and
+function. Between the units the change adds 11 nets (``CTRL.center`` to
+the write-enable logic, and the 10 bits of the capture back to the slice
+registers) and a branch on 4 existing nets (``writer_active``,
+``ring_mode`` and ``chunk_offset[6:5]``), besides about 75 nets inside
+the write-enable logic. The top's ``ID`` changes only in constant bits
+9:8 (from 01 to 10) of its read value, which adds no cell. A full
+resynthesis of the slice gives 253 cells more than revision 1 (33,851
+against 33,598), most of them a different mapping of unchanged logic, so
+the ECO adds the change's own cells to the netlist of revision 1. The
+ECO's timing report of the slice lists the paths to the side-table
+enables, which must meet the slice's setup and hold limits.
 
 6 Latency budget
 ================
@@ -545,7 +803,9 @@ moves on ``cfg_in``.
 The slice and top registers are listed in the interface description,
 section 4. A slice register write takes effect 2 cycles after
 ``reg_valid``, and a read returns the value held in the cycle after
-``reg_valid``.
+``reg_valid``. Revision 2 adds ``CTRL.center`` (bit 4) and ``CAPTURE``
+(5.10), which are reserved in revision 1, and the two revisions differ
+in the revision field of ``ID``.
 
 9 Resets
 ========
@@ -557,7 +817,8 @@ While the trace domain is in reset, ``cfg_in_ready``, ``cfg_out_valid``
 and ``halt_req`` are low, records are not recorded, and no grant is
 raised. After it, every register is at its reset value: tracing is
 disabled, every comparator is off, every mask is 0, the ring is empty
-with its next line 0, and the timestamp is 0.
+with its next line 0, and the timestamp is 0. In revision 2
+``CTRL.center`` is also 0 and ``CAPTURE`` holds no line.
 
 9.2 Fabric domain
 -----------------
@@ -625,6 +886,10 @@ Signal                 Width   Meaning
 ``enter_block``        5
 ``dropped``            3       records dropped in this cycle
 =====================  ======  ====================================================
+
+In revision 2 the write-enable logic also takes ``writer_active``, the
+allocator's active register, which ``STATUS`` reads in both revisions,
+and reads ``ring_mode`` and bits 6:5 of ``chunk_offset`` (5.10).
 
 The back drives the front with one signal, from a register.
 
