@@ -9,7 +9,7 @@
 #   make check-reset-x           no unknown control output after reset
 #   make check-slvt-share        SLVT share of each level's cells
 #   make check-channels          channels and orientations of the slices
-#   make check-utilization       utilization of the final slice
+#   make check-utilization       utilization of the placed slice
 #   make check-flat-timing       both levels timed flat from their sign-off runs
 #   make check-ir-sum            slice and top static drop summed per rail
 #   make check-cases             each check on its bad input, which must fail
@@ -144,9 +144,13 @@ check-channels:
 # Slice utilization
 # ==================================================================
 
+# The specification sizes the outline from the placed cell area, so
+# the placed slice is held to its 52%, within 2 points. The tree, the
+# hold buffers and later repair come on top of that and are reported
+# by the same script on the final database.
 UTILIZATION_TARGET ?= 52
-UTILIZATION_MARGIN ?= 3
-UTILIZATION_DB     ?= $(call CHECK_RESULTS,rtu_slice)/6_final.odb
+UTILIZATION_MARGIN ?= 2
+UTILIZATION_DB     ?= $(call CHECK_RESULTS,rtu_slice)/3_place.odb
 
 check-utilization:
 	@mkdir -p $(CHECKS_DIR)

@@ -48,7 +48,9 @@ build/flow/wickham_rtu/results/6_final.png:
 # Every level is built to GDS, the slice first since the top reads its
 # views, and then judged. A failing verdict does not stop the later
 # levels or the own checks; the target fails at the end if any did.
+# Each run records its figures in runs/signoff.csv.
 SIGNOFF_CORES ?= 8
+SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
@@ -56,7 +58,7 @@ signoff:
 	$(MAKE) --no-print-directory DESIGN=wickham_rtu final
 	$(MAKE) --no-print-directory handoff-pins
 	status=0; \
-	signoff run signoff/rtu_slice.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rtu_slice || status=1; \
-	signoff run signoff/wickham_rtu.toml -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wickham_rtu || status=1; \
+	signoff run signoff/rtu_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rtu_slice || status=1; \
+	signoff run signoff/wickham_rtu.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wickham_rtu || status=1; \
 	$(MAKE) --no-print-directory -k checks || status=1; \
 	exit $$status

@@ -946,6 +946,15 @@ less the eight SRAMs (8 x 702.24 um2), the core is 5,968 / 0.52 + 5,618
 of 2.16 um, a whole number of rows and of M4 tracks) in a die of 136.08
 um, with a margin of 2.16 um on each side.
 
+The 52% is held at placement, before the clock tree and hold repair,
+since that is the stage from which the outline was sized. The placed
+slice must stay within 2 points of it (``check-utilization``), which
+covers the spread of synthesis and placement repair between runs
+(5,968 um2 in slice_ci_flow and 5,950 um2, 50.7%, in run
+flat_hold_views). The clock tree, about 7,300 hold buffers and later
+repair then add about 10% of cell area, so the routed slice stands at
+56.0% (run flat_hold_views), which routes.
+
 Data flows from north to south. The input registers and comparators lie
 in a band of about 43 um along the north edge. The SRAM pairs stand in
 two columns of two against the west, east and south edges of the core,
