@@ -32,14 +32,19 @@ picture: runs/rtu_slice_place.png runs/wickham_rtu_route.png
 runs/rtu_slice_place.png: build/flow/rtu_slice/results/3_place.png
 	magick $< -resize 480x480 -colors 64 $@
 
-runs/wickham_rtu_route.png: build/flow/wickham_rtu/results/6_final.png
-	magick $< -resize 960x960 -colors 64 $@
+# The routed top from its merged GDS, with the cell implant, the SRAMs'
+# and the M4 and M5 wiring alone, so that the slices, spine, west
+# column and port bands show under the M7 to M9 mesh.
+PYTHON_EXE ?= python3
+GDS_IMAGE_LAYERS = M4 drawing,M5 drawing,LVT drawing,SLVT drawing,BOUNDARY drawing
+
+runs/wickham_rtu_route.png: build/flow/wickham_rtu/results/6_final.gds
+	$(PYTHON_EXE) scripts/gds_image.py $< $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp \
+	  build/flow/wickham_rtu/results/6_final_floorplan.png "$(GDS_IMAGE_LAYERS)"
+	magick build/flow/wickham_rtu/results/6_final_floorplan.png -resize 960x960 -colors 64 $@
 
 build/flow/rtu_slice/results/3_place.png:
 	$(MAKE) --no-print-directory DESIGN=rtu_slice image
-
-build/flow/wickham_rtu/results/6_final.png:
-	$(MAKE) --no-print-directory DESIGN=wickham_rtu image-final
 
 # ==================================================================
 # Whole rebuild and sign-off
