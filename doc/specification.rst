@@ -996,11 +996,17 @@ slice and the rest in the top's trunk and tree, which delivers the slice
 pins early by the slices' own insertion delay, so that flat skew stays
 under 100 ps. The tree builder is given 40 ps of skew in the slice and
 40 ps in the top. A clock-tree trial on the placed slice gave 179 to 198 ps
-of insertion delay and 18.7 ps of skew (run slice_cts_trial). Flat
-timing across both levels reads 550.1 ps of insertion delay and 100.7 ps
-of skew at the slow corner (run top_signoff, checks), 68.7 ps of it
-inside a slice, between the timestamp registers of the chunk stage and
-the registers behind its clock gates.
+of insertion delay and 18.7 ps of skew (run slice_cts_trial). The SRAMs
+leave the clock net while the tree is built and each then gets a leaf
+buffer of its own beside its clock pin, fed one level above the leaves,
+so that an SRAM is clocked with the registers and loads no branch of
+the tree (run slice_clock_sram). The routed slice's tree is then 174 to
+209 ps deep at the slow corner. Flat timing across both levels reads
+489.9 ps of insertion delay and 65.8 ps of skew at the slow corner, and
+51.2 ps at the fast corner (run flat_hold_views). The earliest register
+is one of the top's own and the latest a slice's lane register behind
+its clock gate.
+
 ``clk_fabric`` drives only the FIFO's read side and the trace output
 registers in the west column.
 
@@ -1068,3 +1074,12 @@ slice to spine, each way                   444 ps (registered at both ends, spli
 scan, functional mode                      655 ps (355 and up to 450 um of buffered wire)
 any port, shift mode        4.0 ns         5.0 ns
 ==========================  =============  ===============================================
+
+The top's port registers, from whose mean arrival the records are
+launched, lie earlier than the slices' registers, most of all the lane
+registers behind their clock gates. A slice therefore repairs the hold
+of its record inputs as if a record arrived 15 ps before its own mean
+arrival, on the branches into the lane registers, where the delay
+costs no setup (run flat_hold_views). The slice views are written with
+the slice's derates, so that their setup and hold arcs carry its own
+on-chip variation.
