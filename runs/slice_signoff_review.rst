@@ -62,5 +62,6 @@ The static drop of 0.92% leaves 0.08 points of the slice's 1% share.
 Four mutants survive: the header timestamp's hold register read one
 cycle after its load, a term of the write-enable logic that never acts
 alone, the chunk's lane 0 clock gate held open, and a bit of the ready
-block search that never decides the result. The testbench README gives
-the reason for each; they were traced by hand, not proved.
+block search that never decides the result. They were traced by hand
+at this run. Mutants 2 and 14 have since been proved equivalent, and 13
+and 24 are still undecided (testbench README, section 6).
