@@ -4,7 +4,9 @@
 # Equivalence of a mutated slice module to the RTL
 # ------------------------------------------------------------------
 #
-# tools/mutants/prove.sh PATCH TOP CLOCK, from the project root.
+# tools/mutants/prove.sh PATCH TOP CLOCK [HARNESS], from the project
+# root. A harness from tests/cases, which then is the top, wraps the
+# module with the environment that its ports are given in the slice.
 # The patch from tests/cases is applied to a copy of rtl/, the copy
 # is synthesized and eqcheck compares the netlist with a reference
 # of the unchanged RTL from reset. Exit 0 means equivalent, 1 a
@@ -15,6 +17,7 @@ set -u
 patch_file=$1
 top=$2
 clock=$3
+harness=${4:-}
 
 root=$(pwd)
 case_name=$(basename "$patch_file" .patch)
@@ -29,12 +32,19 @@ done
 libs="$libs $lib_dir/fakeram_256x64.lib"
 
 files=$(python3 -c "import json; print(' '.join(json.load(open('$root/designs/rtu_slice.json'))['files']))")
+if [ -n "$harness" ]; then
+  files="$files $harness"
+fi
 lib_flags=$(for lib in $libs; do echo --lib "$lib"; done)
 
 # mutated copy of the RTL
 rm -rf "$work"
 mkdir -p "$work/in" "$work/mutated"
 cp -r "$root/rtl" "$work/mutated/"
+if [ -n "$harness" ]; then
+  mkdir -p "$work/mutated/$(dirname $harness)"
+  cp "$root/$harness" "$work/mutated/$harness"
+fi
 patch -s -p1 -d "$work/mutated" < "$patch_file" || exit 5
 
 # reference and candidate
