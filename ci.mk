@@ -18,10 +18,10 @@ ci-function:
 # constraints and taps of the placed slice, and of the top's netlist
 # synthesized on the placed slice's views
 ci-early: ci-flow
-	$(MAKE) --no-print-directory DESIGN=rtu_slice placed-def
+	$(BLOCK_MAKE) DESIGN=rtu_slice placed-def
 	signoff run signoff/rtu_slice.toml --early build/flow/rtu_slice/results/3_place.def -j $(CI_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_slice_early
-	$(MAKE) --no-print-directory DESIGN=wickham_rtu SLICE_VIEW_STAGE=placed synth
+	$(BLOCK_MAKE) DESIGN=wickham_rtu SLICE_VIEW_STAGE=placed synth
 	signoff run signoff/wickham_rtu.toml -D slice_views=build/flow/rtu_slice/views_placed \
 	  --early build/flow/wickham_rtu/results/1_synth.v -j $(CI_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_top_early
@@ -44,14 +44,16 @@ runs/wickham_rtu_route.png: build/flow/wickham_rtu/results/6_final.gds
 	magick build/flow/wickham_rtu/results/6_final_floorplan.png -resize 960x960 -colors 64 $@
 
 build/flow/rtu_slice/results/3_place.png:
-	$(MAKE) --no-print-directory DESIGN=rtu_slice image
+	$(BLOCK_MAKE) DESIGN=rtu_slice image
 
 # ==================================================================
 # Whole rebuild and sign-off
 # ==================================================================
 
 # Every level is built to GDS, the slice first since the top reads its
-# views, and then judged. A failing verdict does not stop the later
+# views, and then judged. Each level is made without the settings that
+# this make's own level exports, or the top would take the slice's
+# hooks where it sets none of its own. A failing verdict does not stop the later
 # levels or the own checks; the target fails at the end if any did.
 # Each run records its figures in runs/signoff.csv.
 SIGNOFF_CORES ?= 8
@@ -59,8 +61,8 @@ SIGNOFF_FLAGS ?= --record
 
 .PHONY: signoff
 signoff:
-	$(MAKE) --no-print-directory DESIGN=rtu_slice final abstract
-	$(MAKE) --no-print-directory DESIGN=wickham_rtu final
+	$(BLOCK_MAKE) DESIGN=rtu_slice final abstract
+	$(BLOCK_MAKE) DESIGN=wickham_rtu final
 	$(MAKE) --no-print-directory handoff-pins
 	status=0; \
 	signoff run signoff/rtu_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rtu_slice || status=1; \
