@@ -176,3 +176,6 @@ include $(PROJECT_DIR)/checks.mk
 
 # hand-off views
 include $(PROJECT_DIR)/handoff.mk
+
+# revision 2 as an ECO
+include $(PROJECT_DIR)/eco.mk

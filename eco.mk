@@ -1,0 +1,119 @@
+# ------------------------------------------------------------------
+# eco.mk
+# Revision 2 as an ECO on the routed base
+# ------------------------------------------------------------------
+#
+#   make eco-tree        patched copy of the sources in build/eco/tree
+#   make eco-synth       synthesis of the patched slice
+#   make eco-slice       ECO on the routed base slice, then its views
+#   make eco-views       views of the ECO slice alone
+#
+# The base tree is never patched. Its sources are copied to
+# build/eco/tree, where the patch is applied, and every ECO run reads
+# the copy. The ECO starts from the base slice's routed database in
+# build/flow/rtu_slice/results.
+
+ECO_DIR     := $(PROJECT_DIR)/build/eco
+ECO_TREE    := $(ECO_DIR)/tree
+ECO_PATCH   := $(PROJECT_DIR)/eco/centered_trigger.patch
+ECO_SOURCES := rtl model tb designs design.json
+
+# ==================================================================
+# Patched tree
+# ==================================================================
+
+# The copy is redone when the patch or a copied file changes content.
+ECO_TREE_FILES = $(ECO_PATCH) $(PROJECT_DIR)/scripts/eco_design.py \
+                 $(sort $(shell cd $(PROJECT_DIR) && find $(ECO_SOURCES) -type f))
+
+$(ECO_DIR)/tree.inputs: FORCE
+	@mkdir -p $(@D)
+	@cd $(PROJECT_DIR) && sha256sum $(ECO_TREE_FILES) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco tree: inputs changed"; fi
+
+$(ECO_TREE)/.patched: $(ECO_DIR)/tree.inputs
+	rm -rf $(ECO_TREE)
+	mkdir -p $(ECO_TREE)
+	cd $(PROJECT_DIR) && cp -r $(ECO_SOURCES) $(ECO_TREE)/
+	cd $(ECO_TREE) && patch -p1 --no-backup-if-mismatch < $(ECO_PATCH)
+	for design in $(ECO_TREE)/design.json $(ECO_TREE)/designs/*.json; do \
+	  python3 $(PROJECT_DIR)/scripts/eco_design.py $$design build/eco/tree $$design.new && mv -f $$design.new $$design; \
+	done
+	@touch $@
+
+.PHONY: eco-tree
+eco-tree: $(ECO_TREE)/.patched
+
+# ==================================================================
+# ECO slice
+# ==================================================================
+
+# The slice is run as a level of its own under build/eco, with the
+# base settings and the patched sources.
+ECO_SLICE_BUILD := $(ECO_DIR)/flow/rtu_slice
+ECO_SLICE_FILES  = $(ECO_TREE)/rtl/rtu_pkg.sv \
+                   $(filter-out %/rtu_pkg.sv %/wickham_rtu.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
+ECO_SLICE_MAKE   = $(MAKE) --no-print-directory DESIGN=rtu_slice BUILD_DIR=$(ECO_SLICE_BUILD) \
+                   VERILOG_FILES="$(ECO_SLICE_FILES)" ECO_LEVEL=rtu_slice
+
+.PHONY: eco-synth eco-slice eco-views
+eco-synth: eco-tree
+	$(ECO_SLICE_MAKE) synth
+
+eco-slice: eco-synth
+	$(ECO_SLICE_MAKE) eco-stage
+	$(ECO_SLICE_MAKE) eco-stage-views
+
+eco-views:
+	$(ECO_SLICE_MAKE) eco-stage-views
+
+# ==================================================================
+# ECO stage of a level
+# ==================================================================
+
+# Inside the level's own make: settings of flow/LEVEL_eco, the base
+# database, the new netlist and the scripts decide a rerun.
+ifdef ECO_LEVEL
+include $(PROJECT_DIR)/flow/$(ECO_LEVEL)_eco/config.mk
+
+ECO_PRODUCTS := $(foreach ext,odb def gds v sdc spef,$(RESULTS_DIR)/6_final.$(ext))
+ECO_INPUTS    = $(ECO_BASE_FILES) $(ECO_NETLIST) $(ECO_SCRIPTS) $(PROJECT_DIR)/flow/$(ECO_LEVEL)_eco/config.mk
+
+# The cone patch is written first, then the router's session edits,
+# places and routes it, and the flow's final report writes the
+# products from its database.
+define RUN_eco
+	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(BUILD_DIR)/reports
+	python3 $(PROJECT_DIR)/scripts/eco_cones.py \
+	  --base $(ECO_BASE_RESULTS)/1_synth.v --new $(ECO_NETLIST) --layout $(ECO_BASE_RESULTS)/6_final.v \
+	  --lef $(ECO_LEFS) --lib $(ECO_LIBS) \
+	  --tcl $(RESULTS_DIR)/eco_patch.tcl --report $(BUILD_DIR)/reports/eco_cones.txt
+	$(call ORFS_RUN,6_0_eco,$(ECO_TCL)) \
+	  ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_SDC=$(ECO_SDC) \
+	  ECO_PATCH_TCL=$(RESULTS_DIR)/eco_patch.tcl ECO_DB=$(RESULTS_DIR)/6_1_fill.odb \
+	  ECO_SPEF=$(RESULTS_DIR)/6_0_eco.spef
+	grep -q 'eco cells added' $(LOG_DIR)/6_0_eco.log
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(RESULTS_DIR)/6_1_fill.sdc
+	$(ORFS) do-6_final.sdc do-6_report
+	$(ORFS) do-gds
+endef
+
+$(STAMP_DIR)/eco.inputs: FORCE
+	@mkdir -p $(@D)
+	@for product in $(ECO_PRODUCTS); do test -f $$product || rm -f $(STAMP_DIR)/eco.done; done
+	@sha256sum $(ECO_INPUTS) > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(ECO_LEVEL) eco: inputs changed"; fi
+
+$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.inputs
+	@echo "$(ECO_LEVEL) eco: running"
+	$(RUN_eco)
+	@touch $@
+
+$(STAMP_DIR)/eco-views.done: $(STAMP_DIR)/eco.done $(STAGE_FILES_abstract)
+	$(RUN_abstract)
+	@touch $@
+
+.PHONY: eco-stage eco-stage-views
+eco-stage: $(STAMP_DIR)/eco.done
+eco-stage-views: $(STAMP_DIR)/eco-views.done
+endif

@@ -1,0 +1,369 @@
+# ------------------------------------------------------------------
+# eco.tcl
+# Revision 2 patched into the routed slice
+# ------------------------------------------------------------------
+
+set_thread_count $::env(NUM_CORES)
+
+define_corners slow fast
+foreach lib $::env(SLOW_LIB_FILES) {
+  read_liberty -corner slow $lib
+}
+foreach lib $::env(FAST_LIB_FILES) {
+  read_liberty -corner fast $lib
+}
+read_db $::env(ECO_BASE_DB)
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ==================================================================
+# Start
+# ==================================================================
+
+# Places of the base cells, to count what the placer moves.
+set base_places [dict create]
+foreach inst [$block getInsts] {
+  dict set base_places [$inst getName] [$inst getLocation]
+}
+set base_masters [dict create]
+foreach inst [$block getInsts] {
+  dict set base_masters [$inst getName] [[$inst getMaster] getName]
+}
+
+remove_fillers
+source $::env(FASTROUTE_TCL)
+global_route -start_incremental
+
+# ==================================================================
+# Patch
+# ==================================================================
+
+set touched_nets [dict create]
+set new_cells {}
+set new_flops {}
+set removed_cells {}
+
+proc touch {net} {
+  if {$net ne "NULL"} {
+    dict set ::touched_nets [$net getName] 1
+  }
+}
+
+proc find_net {name} {
+  set net [$::block findNet $name]
+  if {$net eq "NULL"} {
+    utl::error FLW 300 "no net $name"
+  }
+  return $net
+}
+
+proc make_cell {name master_name pins} {
+  set master [$::db findMaster $master_name]
+  if {$master eq "NULL"} {
+    utl::error FLW 301 "no master $master_name"
+  }
+  set inst [odb::dbInst_create $::block $master $name]
+  dict for {pin net_name} $pins {
+    set net [find_net $net_name]
+    [$inst findITerm $pin] connect $net
+    touch $net
+  }
+  lappend ::new_cells $inst
+  return $inst
+}
+
+proc eco_net {name} {
+  odb::dbNet_create $::block $name
+}
+
+proc eco_gate {name master pins} {
+  make_cell $name $master $pins
+}
+
+proc eco_flop {name master pins} {
+  lappend ::new_flops [make_cell $name $master $pins]
+}
+
+proc eco_rewire {inst_name pin net_name} {
+  set iterm [[$::block findInst $inst_name] findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  set net [find_net $net_name]
+  $iterm connect $net
+  touch $net
+}
+
+proc eco_remove {inst_name} {
+  set inst [$::block findInst $inst_name]
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+  lappend ::removed_cells $inst_name
+  odb::dbInst_destroy $inst
+}
+
+source $::env(ECO_PATCH_TCL)
+
+# nets that the sweep left without pins
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+    dict unset touched_nets $name
+  }
+}
+
+# ==================================================================
+# Places of the new cells
+# ==================================================================
+
+# Each new cell starts at the mean of the placed cells it connects to.
+# A few rounds let chains of new cells settle between their ends.
+proc center_of {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set placed [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  foreach inst $new_cells {
+    set sum_x 0
+    set sum_y 0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} {
+        continue
+      }
+      if {[llength [$net getITerms]] > 40} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set neighbour [$other getInst]
+        if {$neighbour eq $inst || [[$neighbour getMaster] getType] eq "BLOCK"} {
+          continue
+        }
+        if {[lsearch -exact $new_cells $neighbour] >= 0 && ![dict exists $placed [$neighbour getName]]} {
+          continue
+        }
+        lassign [center_of $neighbour] x y
+        incr sum_x $x
+        incr sum_y $y
+        incr count
+      }
+    }
+    if {$count > 0} {
+      $inst setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+      $inst setPlacementStatus PLACED
+      dict set placed [$inst getName] 1
+    }
+  }
+}
+foreach inst $new_cells {
+  if {![dict exists $placed [$inst getName]]} {
+    utl::error FLW 302 "no place found for [$inst getName]"
+  }
+}
+
+# ==================================================================
+# Clock and scan of the new flops
+# ==================================================================
+
+# Each new flop takes the clock leaf and scan enable net of the
+# nearest base flop of its own clock, so the tree gets no new cell.
+proc nearest_flop {inst peers} {
+  lassign [center_of $inst] x y
+  set best "NULL"
+  set best_distance 0
+  foreach peer $peers {
+    lassign [center_of $peer] peer_x peer_y
+    set distance [expr {abs($peer_x - $x) + abs($peer_y - $y)}]
+    if {$best eq "NULL" || $distance < $best_distance} {
+      set best $peer
+      set best_distance $distance
+    }
+  }
+  return $best
+}
+
+set base_flops {}
+foreach inst [$block getInsts] {
+  if {[string match "SDFH*" [[$inst getMaster] getName]] && [lsearch -exact $new_flops $inst] < 0} {
+    lappend base_flops $inst
+  }
+}
+
+foreach flop $new_flops {
+  set peers {}
+  foreach name [dict get $eco_clock_peers [$flop getName]] {
+    lappend peers [$block findInst $name]
+  }
+  set peer [nearest_flop $flop $peers]
+  foreach pin {CLK SE} {
+    set net [[$peer findITerm $pin] getNet]
+    [$flop findITerm $pin] connect $net
+    touch $net
+  }
+  utl::info FLW 303 "[$flop getName]: clock [[[$peer findITerm CLK] getNet] getName] from [$peer getName]"
+}
+
+# Every new flop goes into the chain of the nearest base flop, right
+# after it, and flops that share that flop follow each other.
+set followers [dict create]
+foreach flop $new_flops {
+  dict lappend followers [[nearest_flop $flop $base_flops] getName] $flop
+}
+dict for {previous_name flops} $followers {
+  set previous [$block findInst $previous_name]
+  set scan_net [[$previous findITerm QN] getNet]
+  set next_si {}
+  foreach iterm [$scan_net getITerms] {
+    if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+      lappend next_si $iterm
+    }
+  }
+  set next_out {}
+  foreach bterm [$scan_net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+      lappend next_out $bterm
+    }
+  }
+  set tail $previous
+  foreach flop $flops {
+    [$flop findITerm SI] connect [[$tail findITerm QN] getNet]
+    touch [[$tail findITerm QN] getNet]
+    set tail $flop
+  }
+  set tail_net [[$tail findITerm QN] getNet]
+  foreach iterm $next_si {
+    $iterm disconnect
+    $iterm connect $tail_net
+  }
+  foreach bterm $next_out {
+    $bterm disconnect
+    $bterm connect $tail_net
+  }
+  touch $tail_net
+  utl::info FLW 304 "scan: [llength $flops] new flops after $previous_name"
+}
+
+# chain lengths from each scan input
+proc chain_length {port_name} {
+  set net [[$::block findBTerm $port_name] getNet]
+  set length 0
+  while {$net ne "NULL" && $length < 100000} {
+    set next "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
+        set next [[[$iterm getInst] findITerm QN] getNet]
+      }
+    }
+    if {$next eq "NULL"} {
+      break
+    }
+    incr length
+    set net $next
+  }
+  return $length
+}
+for {set chain 0} {$chain < 4} {incr chain} {
+  utl::info FLW 305 "scan chain $chain: [chain_length scan_in\[$chain\]] flops"
+}
+
+global_connect
+
+# ==================================================================
+# Legalize
+# ==================================================================
+
+# Only the new cells may move: every base cell is locked for the
+# placer and set free again after it.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+foreach inst $new_cells {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+
+# ==================================================================
+# Route
+# ==================================================================
+
+foreach name [dict keys $touched_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+
+detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+  -verbose 1
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+# ==================================================================
+# Figures
+# ==================================================================
+
+set added 0
+set moved 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  if {![dict exists $base_places $name]} {
+    incr added
+  } else {
+    if {[dict get $base_places $name] ne [$inst getLocation]} {
+      incr moved
+    }
+    if {[dict get $base_masters $name] ne [[$inst getMaster] getName]} {
+      incr resized
+    }
+  }
+}
+utl::info FLW 306 "eco cells added $added moved $moved resized $resized removed [llength $removed_cells]"
+
+# ==================================================================
+# Timing
+# ==================================================================
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(ECO_SPEF)
+foreach corner {slow fast} {
+  read_spef -corner $corner $::env(ECO_SPEF)
+}
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -min -digits 1
+report_check_types -max_slew -max_capacitance -violators
+
+write_db $::env(ECO_DB)
