@@ -7,6 +7,7 @@
 #   make eco-synth       synthesis of the patched slice
 #   make eco-slice       ECO on the routed base slice, then its views
 #   make eco-views       views of the ECO slice alone
+#   make eco-top         ECO on the routed base top, over the ECO slice
 #
 # The base tree is never patched. Its sources are copied to
 # build/eco/tree, where the patch is applied, and every ECO run reads
@@ -68,6 +69,27 @@ eco-views:
 	$(ECO_SLICE_MAKE) eco-stage-views
 
 # ==================================================================
+# ECO top
+# ==================================================================
+
+# The top's netlist is synthesized over the base slice's views, as the
+# base top was, since the slice's ports are unchanged. The layout ECO
+# then runs over the ECO slice's views and GDS, as they stand.
+ECO_TOP_BUILD := $(ECO_DIR)/flow/wickham_rtu
+ECO_TOP_FILES  = $(ECO_TREE)/rtl/rtu_pkg.sv \
+                 $(filter-out %/rtu_pkg.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
+ECO_TOP_MAKE   = $(MAKE) --no-print-directory DESIGN=wickham_rtu BUILD_DIR=$(ECO_TOP_BUILD) \
+                 VERILOG_FILES="$(ECO_TOP_FILES)" SKIP_BLOCKS=1 ECO_LEVEL=wickham_rtu
+
+.PHONY: eco-top-synth eco-top
+eco-top-synth: eco-tree
+	$(ECO_TOP_MAKE) SLICE_BUILD=$(PROJECT_DIR)/build/flow/rtu_slice synth
+
+eco-top: eco-top-synth
+	$(ECO_TOP_MAKE) SLICE_BUILD=$(ECO_SLICE_BUILD) eco-stage
+	$(ECO_TOP_MAKE) SLICE_BUILD=$(ECO_SLICE_BUILD) eco-stage-views
+
+# ==================================================================
 # ECO stage of a level
 # ==================================================================
 
@@ -84,19 +106,26 @@ ECO_INPUTS    = $(ECO_BASE_FILES) $(ECO_NETLIST) $(ECO_SCRIPTS) $(PROJECT_DIR)/f
 # products from its database.
 define RUN_eco
 	mkdir -p $(RESULTS_DIR) $(LOG_DIR) $(BUILD_DIR)/reports
-	python3 $(PROJECT_DIR)/scripts/eco_cones.py \
-	  --base $(ECO_BASE_RESULTS)/1_synth.v --new $(ECO_NETLIST) --layout $(ECO_BASE_RESULTS)/6_final.v \
-	  --lef $(ECO_LEFS) --lib $(ECO_LIBS) \
-	  --tcl $(RESULTS_DIR)/eco_patch.tcl --report $(BUILD_DIR)/reports/eco_cones.txt
 	$(call ORFS_RUN,6_0_eco,$(ECO_TCL)) \
 	  ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_SDC=$(ECO_SDC) \
-	  ECO_PATCH_TCL=$(RESULTS_DIR)/eco_patch.tcl ECO_DB=$(RESULTS_DIR)/6_1_fill.odb \
+	  ECO_PATCH_TCL=$(ECO_PATCH_TCL) ECO_DB=$(RESULTS_DIR)/6_1_fill.odb \
 	  ECO_SPEF=$(RESULTS_DIR)/6_0_eco.spef
 	grep -q 'eco cells added' $(LOG_DIR)/6_0_eco.log
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(RESULTS_DIR)/6_1_fill.sdc
-	$(ORFS) do-6_final.sdc do-6_report
+	cp $(ECO_BASE_RESULTS)/6_final.sdc $(RESULTS_DIR)/6_final.sdc
+	$(ORFS) do-6_report
 	$(ORFS) do-gds
 endef
+
+# the cone patch, which only the netlists decide
+ECO_PATCH_TCL = $(RESULTS_DIR)/eco_patch.tcl
+
+$(ECO_PATCH_TCL): $(ECO_BASE_RESULTS)/1_synth.v $(ECO_BASE_RESULTS)/6_final.v $(ECO_NETLIST) $(PROJECT_DIR)/scripts/eco_cones.py
+	mkdir -p $(@D) $(BUILD_DIR)/reports
+	python3 $(PROJECT_DIR)/scripts/eco_cones.py \
+	  --base $(ECO_BASE_RESULTS)/1_synth.v --new $(ECO_NETLIST) --layout $(ECO_BASE_RESULTS)/6_final.v \
+	  --lef $(ECO_LEFS) --lib $(ECO_LIBS) --tcl $@.new --report $(BUILD_DIR)/reports/eco_cones.txt
+	mv -f $@.new $@
 
 $(STAMP_DIR)/eco.inputs: FORCE
 	@mkdir -p $(@D)
@@ -104,7 +133,7 @@ $(STAMP_DIR)/eco.inputs: FORCE
 	@sha256sum $(ECO_INPUTS) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "$(ECO_LEVEL) eco: inputs changed"; fi
 
-$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.inputs
+$(STAMP_DIR)/eco.done: $(STAMP_DIR)/eco.inputs $(ECO_PATCH_TCL)
 	@echo "$(ECO_LEVEL) eco: running"
 	$(RUN_eco)
 	@touch $@

@@ -44,9 +44,14 @@ SUFFIX = re.compile(r"\$_[A-Za-z0-9_]+_$")
 # ==================================================================
 
 
+BLOCKS = set()
+ASSIGN = "assign"
+
+
 def read_lef_pins(paths):
     """Pin directions of every LEF macro: {master: {pin: direction}}."""
     pins = defaultdict(dict)
+    pins[ASSIGN] = {"A": "INPUT", "Y": "OUTPUT"}
     for path in paths:
         master = pin = None
         with open(path) as handle:
@@ -56,6 +61,8 @@ def read_lef_pins(paths):
                     continue
                 if words[0] == "MACRO":
                     master = words[1]
+                elif words[0] == "CLASS" and master and pin is None and words[1].rstrip(";") == "BLOCK":
+                    BLOCKS.add(master)
                 elif words[0] == "PIN" and master:
                     pin = words[1]
                 elif words[0] == "DIRECTION" and master and pin:
@@ -101,9 +108,10 @@ class Netlist:
             words = statement.split(None, 1)
             if words[0] in ("input", "output", "inout"):
                 self.declare(words[0], words[1])
-            elif words[0] in ("wire", "assign"):
-                if words[0] == "assign":
-                    sys.exit(f"{path}: assign statements are not handled: {statement[:80]}")
+            elif words[0] == "wire":
+                continue
+            elif words[0] == "assign":
+                self.assign(words[1])
             else:
                 self.instance(statement)
 
@@ -125,6 +133,14 @@ class Netlist:
             self.driver[name] = (None, name)
         else:
             self.loads[name].append((None, name))
+
+    def assign(self, text):
+        """An assignment, taken as a buffer that the layout does not hold."""
+        target, source = (clean(item) for item in text.split("=", 1))
+        name = f"assign {target}"
+        self.cells[name] = (ASSIGN, {"A": source, "Y": target})
+        self.driver[target] = (name, "Y")
+        self.loads[source].append((name, "A"))
 
     def instance(self, statement):
         match = re.match(r"(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", statement, flags=re.S)
@@ -155,7 +171,7 @@ class Netlist:
         return bool(REGISTER.match(self.cells[name][0]))
 
     def is_macro(self, name):
-        return self.cells[name][0].startswith("fakeram")
+        return self.cells[name][0] in BLOCKS
 
     def registers(self):
         return {SUFFIX.sub("", name): name for name in self.cells if self.is_register(name)}
@@ -187,6 +203,7 @@ MASK = (1 << WIDTH) - 1
 def read_functions(paths):
     """Output functions of the Liberty cells: {master: {pin: code}}."""
     functions = defaultdict(dict)
+    functions[ASSIGN]["Y"] = compile("A", ASSIGN, "eval")
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         cell = pin = None
@@ -217,10 +234,11 @@ class Simulation:
 
     leaves = {}
 
-    def __init__(self, netlist, functions):
+    def __init__(self, netlist, functions, cleared=()):
         self.netlist = netlist
         self.functions = functions
         self.memo = {}
+        self.cleared = set(cleared)
 
     @classmethod
     def leaf(cls, key):
@@ -255,17 +273,23 @@ class Simulation:
             return self.leaf(("port", pin))
         master, pins = netlist.cells[cell]
         if netlist.is_register(cell):
+            if SUFFIX.sub("", cell) in self.cleared:
+                return MASK
             return self.leaf(("reg", SUFFIX.sub("", cell), pin))
         if netlist.is_macro(cell):
             return self.leaf(("macro", cell, pin))
         if master.startswith("ICG"):
             return self.leaf(("gate", cell, pin))
+        return self.evaluate(cell, pin, self.of)
+
+    def evaluate(self, cell, pin, value_of):
+        master = self.netlist.cells[cell][0]
         code = self.functions.get(master, {}).get(pin)
         if code is None:
             sys.exit(f"no function for {master}/{pin}")
         values = {"ZERO": 0, "ONES": MASK}
-        for input_pin, input_net in netlist.inputs(cell):
-            values[input_pin] = self.of(input_net)
+        for input_pin, input_net in self.netlist.inputs(cell):
+            values[input_pin] = value_of(input_net)
         return eval(code, {}, values) & MASK
 
 
@@ -284,12 +308,135 @@ class Patch:
             self.base_nets.setdefault(self.base_key(net), net)
         self.layout_registers = layout.registers()
         self.base_registers = base.registers()
+        self.new_registers = new.registers()
         self.built = {}
         self.gates = []          # (name, master, {pin: net})
         self.nets = []
         self.rewired = []        # (instance, pin, net)
         self.flops = []          # (name, master, {pin: net})
+        self.substitutions = []  # (base net, new net)
+        self.moved_loads = []    # (layout net, layout net)
+        self.targets = []
         self.reused = 0
+
+    def new_cone(self, nets):
+        """Nets of the new netlist behind the given ones, registers excluded."""
+        seen, stack = set(), list(nets)
+        while stack:
+            net = stack.pop()
+            if net in seen:
+                continue
+            seen.add(net)
+            cell, _ = self.new.driver.get(net, (None, None))
+            if cell is None or self.new.is_register(cell) or self.new.is_macro(cell) \
+                    or self.new.cells[cell][0].startswith("ICG"):
+                continue
+            stack.extend(item for _, item in self.new.inputs(cell))
+        return seen
+
+    def base_fanout(self, net):
+        """Gates of the base after a net in order, and the sink pins they reach."""
+        order, sinks, seen = [], [], set()
+
+        def visit(item):
+            for cell, pin in self.base.loads.get(item, []):
+                if cell is None:
+                    sinks.append((None, pin))
+                    continue
+                master = self.base.cells[cell][0]
+                if self.base.is_register(cell) or self.base.is_macro(cell) or master.startswith("ICG"):
+                    sinks.append((cell, pin))
+                    continue
+                if cell in seen:
+                    continue
+                seen.add(cell)
+                for output in self.base.cells[cell][1].values():
+                    if self.base.driver.get(output, (None,))[0] == cell:
+                        visit(output)
+                order.append(cell)
+
+        visit(net)
+        order.reverse()
+        return order, sinks
+
+    def sink_target(self, cell, pin):
+        """The new netlist's net at a sink pin of the base."""
+        if cell is None:
+            return pin
+        if self.base.is_register(cell):
+            key = SUFFIX.sub("", cell)
+            new_cell = self.new_registers.get(key)
+            return self.new.cells[new_cell][1].get(pin) if new_cell else None
+        if cell in self.new.cells:
+            return self.new.cells[cell][1].get(pin)
+        return None
+
+    def substitute(self):
+        """Base nets that take a new net in place of their driver.
+
+        Where the new netlist with its new registers at reset gives a
+        base net's value, that net is the new one's counterpart, and all
+        its loads can move to the new net. A move is kept where no sink
+        that it reaches is worse afterwards and some sink is better.
+        """
+        new_registers = set(self.new.registers()) - set(self.base_registers)
+        reduced = Simulation(self.new, self.base_sim.functions, new_registers)
+        targets = [self.new.cells[cell][1][pin] for _, cell, _, pin in self.targets]
+        cone = self.new_cone(targets)
+        candidates = []
+        for net in cone:
+            if self.new_key(net) in self.base_nets:
+                continue
+            counterpart = self.base_nets.get(reduced.of(net))
+            if counterpart is None or self.base.driver.get(counterpart, (None,))[0] is None:
+                continue
+            cell = self.base.driver[counterpart][0]
+            if self.base.is_register(cell) or self.base.is_macro(cell) or self.layout_net(counterpart) is None:
+                continue
+            candidates.append((len(self.new_cone([net])), counterpart, net))
+        candidates.sort()
+
+        accepted = {}
+        affected = set()
+        for _, counterpart, net in candidates:
+            if counterpart in accepted:
+                continue
+            order, sinks = self.base_fanout(counterpart)
+            trial = dict(accepted)
+            trial[counterpart] = self.new_sim.of(net)
+            before = self.patched(accepted, affected)
+            after = self.patched(trial, affected | set(order))
+            better = worse = 0
+            for cell, pin in sinks:
+                source = self.base.cells[cell][1][pin] if cell else pin
+                target = self.sink_target(cell, pin)
+                wanted = self.new_sim.of(target) if target else None
+                if after(source) == wanted and before(source) != wanted:
+                    better += 1
+                elif after(source) != wanted and before(source) == wanted:
+                    worse += 1
+            if better and not worse:
+                accepted = trial
+                affected |= set(order)
+                self.substitutions.append((counterpart, net))
+        return accepted
+
+    def patched(self, overrides, affected):
+        """Value of a base net with some nets overridden."""
+        memo = {}
+
+        def value_of(net):
+            if net in overrides:
+                return overrides[net]
+            cell = self.base.driver.get(net, (None,))[0]
+            if cell is None or cell not in affected:
+                return self.base_sim.of(net)
+            if net not in memo:
+                pin = self.base.output_pin(cell, net)
+                memo[net] = self.base_sim.evaluate(cell, pin, value_of)
+            return memo[net]
+
+        return value_of
 
     def base_key(self, net):
         return self.base_sim.of(net)
@@ -403,8 +550,24 @@ class Patch:
                 if self.base_key(self.base.cells[cell][1][pin]) != self.new_key(pins[pin]):
                     changed.append((cell, cell, cell, pin))
 
-        # inputs of changed and new registers
-        for key, cell, instance, pin in changed:
+        # counterparts first, then the cones of what they leave wrong
+        self.targets = changed
+        accepted = self.substitute()
+        affected = set()
+        for counterpart in accepted:
+            affected |= set(self.base_fanout(counterpart)[0])
+        value_of = self.patched(accepted, affected)
+        for counterpart, net in self.substitutions:
+            self.moved_loads.append((self.layout_net(counterpart), self.build(net)))
+        remaining = []
+        for item in changed:
+            key, cell, instance, pin = item
+            base_cell = self.base_registers.get(key, cell)
+            source = self.base.cells[base_cell][1][pin]
+            if value_of(source) != self.new_sim.of(self.new.cells[cell][1][pin]):
+                remaining.append(item)
+        self.fixed_by_moves = len(changed) - len(remaining)
+        for key, cell, instance, pin in remaining:
             net = self.build(self.new.cells[cell][1][pin])
             self.rewired.append((instance, pin, net))
         for cell in new_registers:
@@ -435,11 +598,15 @@ class Patch:
         for instance, pin, net in self.rewired:
             old = layout.cells[instance][1][pin]
             loads[old].discard((instance, pin))
+        for old, net in self.moved_loads:
+            loads[old] = set()
         for name, _, connections in self.gates + self.flops:
             for pin, net in connections.items():
-                loads.setdefault(net, set()).add((name, pin))
+                if pin not in ("Y", "QN", "CON", "SN"):
+                    loads.setdefault(net, set()).add((name, pin))
         removed = []
         queue = [layout.cells[instance][1][pin] for instance, pin, _ in self.rewired]
+        queue += [old for old, _ in self.moved_loads]
         seen = set()
         while queue:
             net = queue.pop()
@@ -500,6 +667,8 @@ def main():
         for name, master, connections in patch.gates:
             pins = " ".join(f"{pin} {tcl_word(net)}" for pin, net in sorted(connections.items()))
             out.write(f"eco_gate {name} {master} {{{pins}}}\n")
+        for old, net in patch.moved_loads:
+            out.write(f"eco_move_loads {tcl_word(old)} {tcl_word(net)}\n")
         for instance, pin, net in patch.rewired:
             out.write(f"eco_rewire {tcl_word(instance)} {pin} {tcl_word(net)}\n")
         for cell in removed:
@@ -520,6 +689,7 @@ def main():
     lines = [
         f"registers changed  {len(changed)}",
         f"registers new      {len(new_registers)}",
+        f"nets moved         {len(patch.moved_loads)} (inputs set right {patch.fixed_by_moves})",
         f"gates copied       {len(patch.gates)}",
         f"nets reused        {patch.reused}",
         f"cells removed      {len(removed)}",

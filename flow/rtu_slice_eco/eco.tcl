@@ -50,6 +50,7 @@ set touched_nets [dict create]
 set new_cells {}
 set new_flops {}
 set removed_cells {}
+set new_names [dict create]
 
 proc touch {net} {
   if {$net ne "NULL"} {
@@ -77,6 +78,7 @@ proc make_cell {name master_name pins} {
     touch $net
   }
   lappend ::new_cells $inst
+  dict set ::new_names $name 1
   return $inst
 }
 
@@ -99,6 +101,28 @@ proc eco_rewire {inst_name pin net_name} {
   set net [find_net $net_name]
   $iterm connect $net
   touch $net
+}
+
+# The loads of a base net move to the new net that replaces it. New
+# cells that read the base net stay on it.
+proc eco_move_loads {old_name new_name} {
+  set old [find_net $old_name]
+  set new [find_net $new_name]
+  foreach iterm [$old getITerms] {
+    if {[$iterm isOutputSignal] || [dict exists $::new_names [[$iterm getInst] getName]]} {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $new
+  }
+  foreach bterm [$old getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      $bterm disconnect
+      $bterm connect $new
+    }
+  }
+  touch $old
+  touch $new
 }
 
 proc eco_remove {inst_name} {
@@ -125,16 +149,45 @@ foreach name [dict keys $touched_nets] {
 # Places of the new cells
 # ==================================================================
 
-# Each new cell starts at the mean of the placed cells it connects to.
-# A few rounds let chains of new cells settle between their ends.
 proc center_of {inst} {
   set box [$inst getBBox]
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+# Each new cell starts at the mean of the placed cells it connects to.
+# A few rounds let chains of new cells settle between their ends.
+
+# New flops are placed first, at the centre of the base flops of their
+# own module, so that the write-enable flops stay beside the base
+# write-enable logic between the SRAM pairs.
 set placed [dict create]
+foreach flop $new_flops {
+  set module [string range [$flop getName] 0 [string last . [$flop getName]]]
+  set sum_x 0
+  set sum_y 0
+  set count 0
+  foreach inst [$block getInsts] {
+    if {[string first $module [$inst getName]] == 0 && [string match "SDFH*" [[$inst getMaster] getName]] &&
+        [lsearch -exact $new_flops $inst] < 0} {
+      lassign [center_of $inst] x y
+      incr sum_x $x
+      incr sum_y $y
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 307 "no base flop in module $module"
+  }
+  $flop setLocation [expr {$sum_x / $count}] [expr {$sum_y / $count}]
+  $flop setPlacementStatus PLACED
+  dict set placed [$flop getName] 1
+}
+
 for {set round 0} {$round < 6} {incr round} {
   foreach inst $new_cells {
+    if {[lsearch -exact $new_flops $inst] >= 0} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
@@ -255,71 +308,96 @@ dict for {previous_name flops} $followers {
   utl::info FLW 304 "scan: [llength $flops] new flops after $previous_name"
 }
 
-# chain lengths from each scan input
-proc chain_length {port_name} {
-  set net [[$::block findBTerm $port_name] getNet]
-  set length 0
-  while {$net ne "NULL" && $length < 100000} {
-    set next "NULL"
-    foreach iterm [$net getITerms] {
-      if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
-        set next [[[$iterm getInst] findITerm QN] getNet]
-      }
-    }
-    if {$next eq "NULL"} {
-      break
-    }
-    incr length
-    set net $next
-  }
-  return $length
-}
-for {set chain 0} {$chain < 4} {incr chain} {
-  utl::info FLW 305 "scan chain $chain: [chain_length scan_in\[$chain\]] flops"
-}
-
 global_connect
 
 # ==================================================================
-# Legalize
+# Legalize and route
 # ==================================================================
 
-# Only the new cells may move: every base cell is locked for the
-# placer and set free again after it.
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $new_cells $inst] < 0} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
+# Only new and resized cells may move: every other cell is locked for
+# the placer and set free again after it. The wires of each net whose
+# pins changed or moved are routed again.
+proc changed_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $::base_masters $name] ||
+        [dict get $::base_masters $name] ne [[$inst getMaster] getName]} {
+      lappend cells $inst
+    }
   }
+  return $cells
 }
-detailed_placement
-foreach inst $locked {
-  $inst setPlacementStatus PLACED
-}
-check_placement -verbose
 
-foreach inst $new_cells {
-  foreach iterm [$inst getITerms] {
-    touch [$iterm getNet]
+proc reroute {round} {
+  set changed [changed_cells]
+  set free [dict create]
+  foreach inst $changed {
+    dict set free [$inst getName] 1
   }
+  set locked {}
+  foreach inst [$::block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $free [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      touch [$iterm getNet]
+    }
+  }
+  foreach name [dict keys $::touched_nets] {
+    set net [$::block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion_$round.rpt
+
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc_$round.rpt \
+    -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
+    -verbose 1
+  set ::touched_nets [dict create]
 }
+
+# Parasitics as sign-off extracts them, one file for both corners.
+proc extract {} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(ECO_SPEF)
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(ECO_SPEF)
+  }
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+}
+
+reroute patch
+extract
 
 # ==================================================================
-# Route
+# Repair
 # ==================================================================
 
-foreach name [dict keys $touched_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
-
-detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER) \
-  -verbose 1
+# The new cones load base nets of the prefix sums and the read mux, so
+# the repair runs on the routed parasitics. Hold is repaired without
+# the base tree's 16 ps margin: with it, 999 buffers went to base
+# endpoints that the ECO had not touched, four times the ECO's budget.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 5
+repair_timing -hold
+reroute repair
 
 filler_placement $::env(FILL_CELLS)
 global_connect
@@ -354,16 +432,9 @@ utl::info FLW 306 "eco cells added $added moved $moved resized $resized removed 
 # Timing
 # ==================================================================
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(ECO_SPEF)
-foreach corner {slow fast} {
-  read_spef -corner $corner $::env(ECO_SPEF)
-}
-report_worst_slack -max -digits 1
-report_tns -max -digits 1
-report_worst_slack -min -digits 1
-report_tns -min -digits 1
+extract
+report_checks -path_delay max -group_path_count 20 -format end
+report_checks -path_delay min -group_path_count 10 -format end
 report_check_types -max_slew -max_capacitance -violators
 
 write_db $::env(ECO_DB)
