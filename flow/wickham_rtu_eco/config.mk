@@ -1,0 +1,24 @@
+# ------------------------------------------------------------------
+# config.mk
+# ECO settings of the top level, revision 2
+# ------------------------------------------------------------------
+
+# The top's netlist changes only in the identity constant of its
+# registers, so the same cone patch runs on the routed base top. The
+# slices are the ECO slice's views (SLICE_BUILD on the command line).
+ECO_BASE_RESULTS ?= $(PROJECT_DIR)/build/flow/wickham_rtu/results
+ECO_BASE_FILES    = $(addprefix $(ECO_BASE_RESULTS)/,1_synth.v 6_final.odb 6_final.v 6_final.sdc) \
+                    $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+
+ECO_NETLIST = $(RESULTS_DIR)/1_synth.v
+
+ECO_TCL     = $(PROJECT_DIR)/flow/rtu_slice_eco/eco.tcl
+ECO_SCRIPTS = $(ECO_TCL) $(PROJECT_DIR)/scripts/eco_cones.py
+
+ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+           $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+           $(SLICE_LEF)
+ECO_LIBS = $(filter-out $(SLICE_SLOW_LIB),$(SYNTH_LIB_FILES))
+
+ECO_SDC = $(SDC_FILE)
