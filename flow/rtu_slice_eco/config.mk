@@ -24,3 +24,6 @@ ECO_LIBS = $(filter-out $(SRAM_LIB),$(SYNTH_LIB_FILES))
 # The flow SDC leaves scan_en free, so that the new shift paths get
 # hold repair too.
 ECO_SDC = $(SDC_FILE)
+
+# repair round on the extracted layout
+ECO_REPAIR = 1

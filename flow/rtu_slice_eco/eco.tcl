@@ -269,14 +269,50 @@ foreach flop $new_flops {
 }
 
 # Every new flop goes into the chain of the nearest base flop, right
-# after it, and flops that share that flop follow each other.
+# after it, and flops that share that flop follow each other. The way
+# from a flop to the next scan input can pass repeaters (hold buffers
+# and inverters), so the net that feeds the next flop is searched for.
+proc scan_net_after {net depth} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] eq "SI"} {
+      return $net
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[string match "scan_out*" [$bterm getName]]} {
+      return $net
+    }
+  }
+  if {$depth > 6} {
+    return "NULL"
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        set found [scan_net_after [$output getNet] [expr {$depth + 1}]]
+        if {$found ne "NULL"} {
+          return $found
+        }
+      }
+    }
+  }
+  return "NULL"
+}
+
 set followers [dict create]
 foreach flop $new_flops {
   dict lappend followers [[nearest_flop $flop $base_flops] getName] $flop
 }
 dict for {previous_name flops} $followers {
   set previous [$block findInst $previous_name]
-  set scan_net [[$previous findITerm QN] getNet]
+  set scan_net [scan_net_after [[$previous findITerm QN] getNet] 0]
+  if {$scan_net eq "NULL"} {
+    utl::error FLW 308 "no scan path after $previous_name"
+  }
   set next_si {}
   foreach iterm [$scan_net getITerms] {
     if {[$iterm getMTerm] ne "NULL" && [[$iterm getMTerm] getName] eq "SI"} {
@@ -289,13 +325,12 @@ dict for {previous_name flops} $followers {
       lappend next_out $bterm
     }
   }
-  set tail $previous
+  set tail_net $scan_net
   foreach flop $flops {
-    [$flop findITerm SI] connect [[$tail findITerm QN] getNet]
-    touch [[$tail findITerm QN] getNet]
-    set tail $flop
+    [$flop findITerm SI] connect $tail_net
+    touch $tail_net
+    set tail_net [[$flop findITerm QN] getNet]
   }
-  set tail_net [[$tail findITerm QN] getNet]
   foreach iterm $next_si {
     $iterm disconnect
     $iterm connect $tail_net
@@ -392,12 +427,14 @@ extract
 # the repair runs on the routed parasitics. Hold is repaired without
 # the base tree's 16 ps margin: with it, 999 buffers went to base
 # endpoints that the ECO had not touched, four times the ECO's budget.
-remove_fillers
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5
-repair_timing -hold
-reroute repair
+if {$::env(ECO_REPAIR)} {
+  remove_fillers
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5
+  repair_timing -hold
+  reroute repair
+}
 
 filler_placement $::env(FILL_CELLS)
 global_connect

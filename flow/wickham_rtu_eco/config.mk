@@ -22,3 +22,8 @@ ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 ECO_LIBS = $(filter-out $(SLICE_SLOW_LIB),$(SYNTH_LIB_FILES))
 
 ECO_SDC = $(SDC_FILE)
+
+# No repair round at the top. Its hold repair put 2,141 buffers on two
+# endpoints of 0.6 ps at the slices' pins, far past the ECO's budget,
+# so the top keeps its base layout apart from the patched cone.
+ECO_REPAIR = 0
