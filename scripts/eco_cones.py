@@ -334,24 +334,25 @@ class Patch:
             stack.extend(item for _, item in self.new.inputs(cell))
         return seen
 
-    def base_fanout(self, net):
-        """Gates of the base after a net in order, and the sink pins they reach."""
+    def base_fanout(self, net, netlist=None):
+        """Gates after a net in order, and the sink pins they reach."""
+        netlist = netlist or self.base
         order, sinks, seen = [], [], set()
 
         def visit(item):
-            for cell, pin in self.base.loads.get(item, []):
+            for cell, pin in netlist.loads.get(item, []):
                 if cell is None:
                     sinks.append((None, pin))
                     continue
-                master = self.base.cells[cell][0]
-                if self.base.is_register(cell) or self.base.is_macro(cell) or master.startswith("ICG"):
+                master = netlist.cells[cell][0]
+                if netlist.is_register(cell) or netlist.is_macro(cell) or master.startswith("ICG"):
                     sinks.append((cell, pin))
                     continue
                 if cell in seen:
                     continue
                 seen.add(cell)
-                for output in self.base.cells[cell][1].values():
-                    if self.base.driver.get(output, (None,))[0] == cell:
+                for output in netlist.cells[cell][1].values():
+                    if netlist.driver.get(output, (None,))[0] == cell:
                         visit(output)
                 order.append(cell)
 
@@ -421,19 +422,21 @@ class Patch:
                 self.substitutions.append((counterpart, net))
         return accepted
 
-    def patched(self, overrides, affected):
-        """Value of a base net with some nets overridden."""
+    def patched(self, overrides, affected, netlist=None, simulation=None):
+        """Value of a net with some nets overridden."""
+        netlist = netlist or self.base
+        simulation = simulation or self.base_sim
         memo = {}
 
         def value_of(net):
             if net in overrides:
                 return overrides[net]
-            cell = self.base.driver.get(net, (None,))[0]
+            cell = netlist.driver.get(net, (None,))[0]
             if cell is None or cell not in affected:
-                return self.base_sim.of(net)
+                return simulation.of(net)
             if net not in memo:
-                pin = self.base.output_pin(cell, net)
-                memo[net] = self.base_sim.evaluate(cell, pin, value_of)
+                pin = netlist.output_pin(cell, net)
+                memo[net] = simulation.evaluate(cell, pin, value_of)
             return memo[net]
 
         return value_of
@@ -557,14 +560,25 @@ class Patch:
         for counterpart in accepted:
             affected |= set(self.base_fanout(counterpart)[0])
         value_of = self.patched(accepted, affected)
+        self.new_net_of = {}
         for counterpart, net in self.substitutions:
-            self.moved_loads.append((self.layout_net(counterpart), self.build(net)))
+            built = self.build(net)
+            self.new_net_of[built] = net
+            self.moved_loads.append((self.layout_net(counterpart), built))
+        # Each input is checked again in the layout, whose nets can differ
+        # from the base netlist's (clones, buffers of repair): an input
+        # that the moves leave wrong there gets its own cone.
+        layout_sim = Simulation(self.layout, self.base_sim.functions)
+        overrides, affected = {}, set()
+        for old, new in self.moved_loads:
+            overrides[old] = self.new_sim.of(self.new_net_of[new])
+            affected |= set(self.base_fanout(old, self.layout)[0])
+        layout_value = self.patched(overrides, affected, self.layout, layout_sim)
         remaining = []
         for item in changed:
             key, cell, instance, pin = item
-            base_cell = self.base_registers.get(key, cell)
-            source = self.base.cells[base_cell][1][pin]
-            if value_of(source) != self.new_sim.of(self.new.cells[cell][1][pin]):
+            source = self.layout.cells[instance][1][pin]
+            if layout_value(source) != self.new_sim.of(self.new.cells[cell][1][pin]):
                 remaining.append(item)
         self.fixed_by_moves = len(changed) - len(remaining)
         for key, cell, instance, pin in remaining:

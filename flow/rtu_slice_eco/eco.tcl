@@ -90,8 +90,11 @@ proc eco_gate {name master pins} {
   make_cell $name $master $pins
 }
 
+# A flop's name keeps its brackets escaped, as the base flops read
+# from the netlist do, or the DEF writes them as bus bits and the new
+# flops lose their pairing with the netlist's registers.
 proc eco_flop {name master pins} {
-  lappend ::new_flops [make_cell $name $master $pins]
+  lappend ::new_flops [make_cell [string map {[ \\[ ] \\]} $name] $master $pins]
 }
 
 proc eco_rewire {inst_name pin net_name} {
@@ -256,7 +259,7 @@ foreach inst [$block getInsts] {
 
 foreach flop $new_flops {
   set peers {}
-  foreach name [dict get $eco_clock_peers [$flop getName]] {
+  foreach name [dict get $eco_clock_peers [string map {\\[ [ \\] ]} [$flop getName]]] {
     lappend peers [$block findInst $name]
   }
   set peer [nearest_flop $flop $peers]
