@@ -12,12 +12,13 @@ BASE.v and NEW.v are the synthesized netlists of the two revisions,
 made with the same settings. LAYOUT.v is the netlist of the routed
 base. A register is paired by its name without the suffix that
 synthesis appends ($_DFF_P_ and the like). Each net of both netlists
-gets a structural signature: the cell and pin of its driver over the
-signatures of the driver's inputs, down to registers, ports, macros
-and constants. A register of NEW.v is changed where the signature of
-its data or clock input differs from BASE.v, and new where BASE.v has
-no register of its name. Macro inputs and output ports are compared
-the same way.
+gets a signature: its values over random leaf values, and its support,
+the set of registers, ports, macros and gates that its cone reaches.
+A register of NEW.v is changed where the signature of its data or
+clock input differs from BASE.v, and new where BASE.v has no register
+of its name. Where only the values agree, a SAT proof of the two
+cones in Yosys decides. Macro inputs and output ports are compared the
+same way.
 
 The cone of a changed input is copied from NEW.v gate by gate. A net
 whose signature BASE.v also has is taken from the layout instead,
@@ -30,7 +31,9 @@ import gzip
 import hashlib
 import random
 import re
+import subprocess
 import sys
+import tempfile
 from collections import defaultdict
 
 sys.setrecursionlimit(200000)
@@ -200,10 +203,14 @@ WIDTH = PASS_WIDTH * PASSES
 MASK = (1 << WIDTH) - 1
 
 
+EXPRESSIONS = defaultdict(dict)
+
+
 def read_functions(paths):
     """Output functions of the Liberty cells: {master: {pin: code}}."""
     functions = defaultdict(dict)
     functions[ASSIGN]["Y"] = compile("A", ASSIGN, "eval")
+    EXPRESSIONS[ASSIGN]["Y"] = "A"
     for path in paths:
         opener = gzip.open if path.endswith(".gz") else open
         cell = pin = None
@@ -226,18 +233,28 @@ def read_functions(paths):
                     code = re.sub(r"\b0\b", "ZERO", code)
                     code = re.sub(r"\b1\b", "ONES", code)
                     functions[cell][pin] = compile(code, cell, "eval")
+                    EXPRESSIONS[cell][pin] = code
     return functions
 
 
 class Simulation:
-    """Value of every net over random leaf values shared by name."""
+    """Value and support of every net over random leaf values shared by name.
+
+    The values alone do not tell rare functions apart. A decode of one
+    address and a new flag is 0 in every random pattern, as many base
+    nets are, so a read multiplexer net took an allocator net of the
+    same values. Two nets are taken as equal only where their supports
+    are equal too.
+    """
 
     leaves = {}
+    leaf_ids = {}
 
     def __init__(self, netlist, functions, cleared=()):
         self.netlist = netlist
         self.functions = functions
         self.memo = {}
+        self.supports = {}
         self.cleared = set(cleared)
 
     @classmethod
@@ -261,6 +278,39 @@ class Simulation:
         self.memo[net] = self.leaf(("loop", net))
         self.memo[net] = self.compute(net)
         return self.memo[net]
+
+    def key(self, net):
+        return self.of(net), self.support(net)
+
+    @classmethod
+    def leaf_id(cls, key):
+        return cls.leaf_ids.setdefault(key, len(cls.leaf_ids))
+
+    def support(self, net):
+        if net in self.supports:
+            return self.supports[net]
+        self.supports[net] = frozenset()
+        self.supports[net] = self.compute_support(net)
+        return self.supports[net]
+
+    def compute_support(self, net):
+        netlist = self.netlist
+        if re.fullmatch(r"1'[bh]([01])", net):
+            return frozenset()
+        if net not in netlist.driver:
+            return frozenset([self.leaf_id(("undriven", net))])
+        cell, pin = netlist.driver[net]
+        if cell is None:
+            return frozenset([self.leaf_id(("port", pin))])
+        if netlist.is_register(cell):
+            if SUFFIX.sub("", cell) in self.cleared:
+                return frozenset()
+            return frozenset([self.leaf_id(("reg", SUFFIX.sub("", cell), pin))])
+        if netlist.is_macro(cell):
+            return frozenset([self.leaf_id(("macro", cell, pin))])
+        if netlist.cells[cell][0].startswith("ICG"):
+            return frozenset([self.leaf_id(("gate", cell, pin))])
+        return frozenset().union(*(self.support(item) for _, item in netlist.inputs(cell)))
 
     def compute(self, net):
         netlist = self.netlist
@@ -294,8 +344,74 @@ class Simulation:
 
 
 # ==================================================================
+# Proof
+# ==================================================================
+
+
+def cone_verilog(simulation, net, prefix, lines, leaves):
+    """Assignments of a net's cone down to its leaves, for the miter."""
+    netlist = simulation.netlist
+    names = {}
+
+    def name_of(item):
+        if item in names:
+            return names[item]
+        if re.fullmatch(r"1'[bh]([01])", item):
+            return "1'b" + item[-1]
+        support = simulation.support(item)
+        cell = netlist.driver.get(item, (None,))[0]
+        if cell is not None and netlist.is_register(cell) and SUFFIX.sub("", cell) in simulation.cleared:
+            return "1'b1"
+        if cell is None or netlist.is_register(cell) or netlist.is_macro(cell) \
+                or netlist.cells[cell][0].startswith("ICG"):
+            (leaf,) = support
+            leaves.add(leaf)
+            names[item] = f"leaf_{leaf}"
+            return names[item]
+        names[item] = f"{prefix}_{len(names)}"
+        master = netlist.cells[cell][0]
+        pin = netlist.output_pin(cell, item)
+        expression = EXPRESSIONS[master][pin]
+        values = {"ZERO": "1'b0", "ONES": "1'b1"}
+        for input_pin, input_net in netlist.inputs(cell):
+            values[input_pin] = name_of(input_net)
+        text = re.sub(r"\b\w+\b", lambda match: values.get(match.group(0), match.group(0)), expression)
+        lines.append(f"  assign {names[item]} = {text};")
+        return names[item]
+
+    return name_of(net)
+
+
+def proved_equal(first, first_net, second, second_net):
+    """Whether two nets of two netlists are equal for all leaf values."""
+    lines, leaves = [], set()
+    left = cone_verilog(first, first_net, "left", lines, leaves)
+    right = cone_verilog(second, second_net, "right", lines, leaves)
+    wires = sorted({line.split()[1] for line in lines})
+    ports = [f"leaf_{leaf}" for leaf in sorted(leaves)]
+    text = [f"module miter({', '.join(ports + ['differ'])});"]
+    text += [f"  input {port};" for port in ports]
+    text += ["  output differ;"]
+    text += [f"  wire {wire};" for wire in wires]
+    text += lines
+    text += [f"  assign differ = {left} ^ {right};", "endmodule"]
+    with tempfile.TemporaryDirectory() as folder:
+        path = f"{folder}/miter.v"
+        with open(path, "w") as handle:
+            handle.write("\n".join(text) + "\n")
+        result = subprocess.run(["yosys", "-q", "-p", f"read_verilog {path}; prep -top miter; sat -prove differ 0 -verify"],
+                                capture_output=True, text=True)
+    return result.returncode == 0
+
+
+# ==================================================================
 # Patch
 # ==================================================================
+
+
+def distance(key, wanted):
+    """How far a sink's signature is from the wanted one: values, then supports."""
+    return (key[0] != wanted[0], len(key[1] ^ wanted[1]))
 
 
 class Patch:
@@ -304,8 +420,11 @@ class Patch:
         self.base_sim = Simulation(base, functions)
         self.new_sim = Simulation(new, functions)
         self.base_nets = {}
+        self.base_values = defaultdict(list)
         for net in base.driver:
             self.base_nets.setdefault(self.base_key(net), net)
+            self.base_values[self.base_sim.of(net)].append(net)
+        self.proofs = {}
         self.layout_registers = layout.registers()
         self.base_registers = base.registers()
         self.new_registers = new.registers()
@@ -388,7 +507,7 @@ class Patch:
         for net in cone:
             if self.new_key(net) in self.base_nets:
                 continue
-            counterpart = self.base_nets.get(reduced.of(net))
+            counterpart = self.counterpart(reduced, net)
             if counterpart is None or self.base.driver.get(counterpart, (None,))[0] is None:
                 continue
             cell = self.base.driver[counterpart][0]
@@ -404,17 +523,21 @@ class Patch:
                 continue
             order, sinks = self.base_fanout(counterpart)
             trial = dict(accepted)
-            trial[counterpart] = self.new_sim.of(net)
+            trial[counterpart] = self.new_key(net)
             before = self.patched(accepted, affected)
             after = self.patched(trial, affected | set(order))
             better = worse = 0
             for cell, pin in sinks:
                 source = self.base.cells[cell][1][pin] if cell else pin
                 target = self.sink_target(cell, pin)
-                wanted = self.new_sim.of(target) if target else None
-                if after(source) == wanted and before(source) != wanted:
+                if target is None:
+                    continue
+                wanted = self.new_key(target)
+                distance_before = distance(before(source), wanted)
+                distance_after = distance(after(source), wanted)
+                if distance_after < distance_before:
                     better += 1
-                elif after(source) != wanted and before(source) == wanted:
+                elif distance_after > distance_before:
                     worse += 1
             if better and not worse:
                 accepted = trial
@@ -423,29 +546,67 @@ class Patch:
         return accepted
 
     def patched(self, overrides, affected, netlist=None, simulation=None):
-        """Value of a net with some nets overridden."""
+        """Signature of a net with some nets overridden."""
         netlist = netlist or self.base
         simulation = simulation or self.base_sim
         memo = {}
 
-        def value_of(net):
+        def key_of(net):
             if net in overrides:
                 return overrides[net]
             cell = netlist.driver.get(net, (None,))[0]
             if cell is None or cell not in affected:
-                return simulation.of(net)
+                return simulation.key(net)
             if net not in memo:
                 pin = netlist.output_pin(cell, net)
-                memo[net] = simulation.evaluate(cell, pin, value_of)
+                value = simulation.evaluate(cell, pin, lambda item: key_of(item)[0])
+                support = frozenset().union(*(key_of(item)[1] for _, item in netlist.inputs(cell)))
+                memo[net] = (value, support)
             return memo[net]
 
-        return value_of
+        return key_of
+
+    def same(self, base_net, new_net):
+        """Whether a base net and a new net carry the same function.
+
+        Equal signatures are taken as equal. Where only the values agree,
+        the supports differ either by a redundant input or by a function
+        that the random values never set, and a proof decides.
+        """
+        before, after = self.base_key(base_net), self.new_key(new_net)
+        if before == after:
+            return True
+        if before[0] != after[0]:
+            return False
+        if (base_net, new_net) not in self.proofs:
+            self.proofs[(base_net, new_net)] = proved_equal(self.base_sim, base_net, self.new_sim, new_net)
+        return self.proofs[(base_net, new_net)]
+
+    def counterpart(self, reduced, net):
+        """Base net equal to a new net whose new registers are at reset."""
+        key = reduced.key(net)
+        if key in self.base_nets:
+            return self.base_nets[key]
+        others = sorted(self.base_values.get(key[0], []), key=lambda item: len(self.base_sim.support(item) ^ key[1]))
+        for item in others[:3]:
+            if proved_equal(self.base_sim, item, reduced, net):
+                return item
+        return None
+
+    def base_candidates(self, net):
+        """Base nets equal to a new net, the closest supports first."""
+        key = self.new_key(net)
+        if key in self.base_nets:
+            return [self.base_nets[key]]
+        support = key[1]
+        others = sorted(self.base_values.get(key[0], []), key=lambda item: len(self.base_sim.support(item) ^ support))
+        return [item for item in others[:3] if self.same(item, net)]
 
     def base_key(self, net):
-        return self.base_sim.of(net)
+        return self.base_sim.key(net)
 
     def new_key(self, net):
-        return self.new_sim.of(net)
+        return self.new_sim.key(net)
 
     def new_net(self):
         name = f"eco_net_{len(self.nets)}"
@@ -490,8 +651,8 @@ class Patch:
             return result
 
         # a net that the base has too
-        if signature in self.base_nets:
-            result = self.layout_net(self.base_nets[signature])
+        for candidate in self.base_candidates(net):
+            result = self.layout_net(candidate)
             if result is not None:
                 self.reused += 1
                 self.built[net] = result
@@ -530,9 +691,7 @@ class Patch:
                 continue
             base_cell = self.base_registers[key]
             for pin in ("D", "CLK"):
-                before = self.base_key(self.base.cells[base_cell][1][pin])
-                after = self.new_key(self.new.cells[cell][1][pin])
-                if before == after:
+                if self.same(self.base.cells[base_cell][1][pin], self.new.cells[cell][1][pin]):
                     continue
                 if pin == "CLK":
                     sys.exit(f"clock of {key} changed")
@@ -550,7 +709,7 @@ class Patch:
             for pin in ("ENA", "SE"):
                 if pin not in pins:
                     continue
-                if self.base_key(self.base.cells[cell][1][pin]) != self.new_key(pins[pin]):
+                if not self.same(self.base.cells[cell][1][pin], pins[pin]):
                     changed.append((cell, cell, cell, pin))
 
         # counterparts first, then the cones of what they leave wrong
@@ -571,14 +730,14 @@ class Patch:
         layout_sim = Simulation(self.layout, self.base_sim.functions)
         overrides, affected = {}, set()
         for old, new in self.moved_loads:
-            overrides[old] = self.new_sim.of(self.new_net_of[new])
+            overrides[old] = self.new_key(self.new_net_of[new])
             affected |= set(self.base_fanout(old, self.layout)[0])
         layout_value = self.patched(overrides, affected, self.layout, layout_sim)
         remaining = []
         for item in changed:
             key, cell, instance, pin = item
             source = self.layout.cells[instance][1][pin]
-            if layout_value(source) != self.new_sim.of(self.new.cells[cell][1][pin]):
+            if layout_value(source) != self.new_key(self.new.cells[cell][1][pin]):
                 remaining.append(item)
         self.fixed_by_moves = len(changed) - len(remaining)
         for key, cell, instance, pin in remaining:
@@ -596,12 +755,12 @@ class Patch:
                 continue
             for pin, net in self.new.inputs(cell):
                 old = self.base.cells[cell][1].get(pin)
-                if old is None or self.base_key(old) != self.new_key(net):
+                if old is None or not self.same(old, net):
                     sys.exit(f"macro input {cell}/{pin} changed")
         for port, direction in self.new.ports.items():
             if direction != "output":
                 continue
-            if self.base_key(port) != self.new_key(port):
+            if not self.same(port, port):
                 sys.exit(f"output port {port} changed")
         return changed, new_registers
 
