@@ -32,13 +32,18 @@ $(ECO_DIR)/tree.inputs: FORCE
 	@cd $(PROJECT_DIR) && sha256sum $(ECO_TREE_FILES) > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "eco tree: inputs changed"; fi
 
+# The bench checks revision 2 with its define and the centered-trigger
+# run. The top's bench is at twelve runs, the most that sign-off takes,
+# so its second random seed gives way and runs as an extra bench.
+ECO_BENCH := --define RTU_REVISION=2 --run "+test=center" --spare "+test=random +seed=2 +fabric_ns=1.37"
+
 $(ECO_TREE)/.patched: $(ECO_DIR)/tree.inputs
 	rm -rf $(ECO_TREE)
 	mkdir -p $(ECO_TREE)
 	cd $(PROJECT_DIR) && cp -r $(ECO_SOURCES) $(ECO_TREE)/
 	cd $(ECO_TREE) && patch -p1 --no-backup-if-mismatch < $(ECO_PATCH)
 	for design in $(ECO_TREE)/design.json $(ECO_TREE)/designs/*.json; do \
-	  python3 $(PROJECT_DIR)/scripts/eco_design.py $$design build/eco/tree $$design.new && mv -f $$design.new $$design; \
+	  python3 $(PROJECT_DIR)/scripts/eco_design.py $$design build/eco/tree $$design.new $(ECO_BENCH) && mv -f $$design.new $$design; \
 	done
 	@touch $@
 
