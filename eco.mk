@@ -114,7 +114,9 @@ define RUN_eco
 	$(call ORFS_RUN,6_0_eco,$(ECO_TCL)) \
 	  ECO_BASE_DB=$(ECO_BASE_RESULTS)/6_final.odb ECO_SDC=$(ECO_SDC) \
 	  ECO_PATCH_TCL=$(ECO_PATCH_TCL) ECO_DB=$(RESULTS_DIR)/6_1_fill.odb \
-	  ECO_SPEF=$(RESULTS_DIR)/6_0_eco.spef ECO_REPAIR=$(ECO_REPAIR)
+	  ECO_SPEF=$(RESULTS_DIR)/6_0_eco.spef ECO_REPAIR=$(ECO_REPAIR) \
+	  ECO_HOLD_CELL=$(ECO_HOLD_CELL) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_HOLD_SETUP=$(ECO_HOLD_SETUP) \
+	  ECO_HOLD_MOST=$(ECO_HOLD_MOST)
 	grep -q 'eco cells added' $(LOG_DIR)/6_0_eco.log
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(RESULTS_DIR)/6_1_fill.sdc
 	cp $(ECO_BASE_RESULTS)/6_final.sdc $(RESULTS_DIR)/6_final.sdc

@@ -27,3 +27,9 @@ ECO_SDC = $(SDC_FILE)
 
 # repair round on the extracted layout
 ECO_REPAIR = 1
+
+# The repair round mends hold, so no delay cells are placed by pin.
+ECO_HOLD_CELL   =
+ECO_HOLD_MARGIN = 0
+ECO_HOLD_SETUP  = 0
+ECO_HOLD_MOST   = 0

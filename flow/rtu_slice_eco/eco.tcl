@@ -439,6 +439,54 @@ if {$::env(ECO_REPAIR)} {
   reroute repair
 }
 
+# ==================================================================
+# Hold endpoints
+# ==================================================================
+
+# A level without the repair round mends its few hold misses with one
+# delay cell in front of each failing pin. The count is bounded, since
+# more misses than that call for a repair round instead. A pin without
+# the setup slack for the cell keeps its miss, which stays in the report.
+if {[info exists ::env(ECO_HOLD_CELL)] && $::env(ECO_HOLD_CELL) ne ""} {
+  set hold_pins {}
+  foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
+                      -group_path_count 1000 -endpoint_path_count 1] {
+    set pin   [$path_end pin]
+    set setup [get_property $pin slack_max]
+    if {$setup < $::env(ECO_HOLD_SETUP)} {
+      utl::warn FLW 311 "hold: [get_full_name $pin] keeps its slack, setup slack $setup"
+      continue
+    }
+    lappend hold_pins [get_full_name $pin]
+  }
+  set hold_pins [lsort -unique $hold_pins]
+  if {[llength $hold_pins] > $::env(ECO_HOLD_MOST)} {
+    utl::error FLW 309 "[llength $hold_pins] hold endpoints, more than $::env(ECO_HOLD_MOST)"
+  }
+  if {[llength $hold_pins] > 0} {
+    remove_fillers
+    global_route -start_incremental
+    # Each cell goes beside its pin, so that the long wire keeps its own
+    # driver. Left to the tool, the cell took the wire and cost setup.
+    set index 0
+    foreach pin $hold_pins {
+      set slash [string last / $pin]
+      set inst  [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+      set iterm [$inst findITerm [string range $pin [expr {$slash + 1}] end]]
+      lassign [$iterm getAvgXY] found x y
+      if {!$found} {
+        lassign [center_of $inst] x y
+      }
+      insert_buffer -buffer_cell $::env(ECO_HOLD_CELL) -load_pins [get_pins $pin] \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name eco_hold_$index -net_name eco_hold_net_$index
+      utl::info FLW 310 "hold: $::env(ECO_HOLD_CELL) before $pin"
+      incr index
+    }
+    reroute hold
+  }
+}
+
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -27,3 +27,12 @@ ECO_SDC = $(SDC_FILE)
 # endpoints of 0.6 ps at the slices' pins, far past the ECO's budget,
 # so the top keeps its base layout apart from the patched cone.
 ECO_REPAIR = 0
+
+# Hold misses left without the repair round get one delay cell each, in
+# front of the failing pin (slack in the library's unit, ps). A pin with
+# less setup slack than 1.5 times the cell's slow delay with its wire
+# (30 ps, seen on rec_data[758]) is left as it is.
+ECO_HOLD_CELL   = BUFx2_ASAP7_75t_R
+ECO_HOLD_MARGIN = 0
+ECO_HOLD_SETUP  = 45
+ECO_HOLD_MOST   = 20
