@@ -150,9 +150,9 @@ configurations, with ``+test=center`` among the runs.
 6 Open
 ======
 
-* The top's sign-off selection covers frozen, placement, goals and
-  slack only. Equivalence, DRC, LVS, the drop and the flat timing of
-  revision 2 were not run at either level.
+* The equivalence and RTL comparisons of the top were not run, nor
+  DRC, LVS, the drop, gate-level simulation, coverage, mutants and flat
+  timing at either level.
 * The router leaves 327 spacing markers on the M8 and M9 supply straps
   of the top, as it does on the base top.
 * The second random seed of the top's bench runs only in coverage and
