@@ -19,7 +19,12 @@ define_pdn_grid -name core -voltage_domains CORE -pins M6
 
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4 -offset 0.3
+# The M2 rails are 18 nm wide, so the drop in a row grows with the
+# square of the run to the next M5 strap. With straps every 5.4 um the
+# cells in the channels between an SRAM pair, fed from one side only,
+# dropped 1.02% against the slice's 1% (run slice_grid); every 2.7 um
+# halves the run.
+add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
 add_pdn_connect -grid core -layers {M1 M2}
