@@ -950,10 +950,10 @@ The 52% is held at placement, before the clock tree and hold repair,
 since that is the stage from which the outline was sized. The placed
 slice must stay within 2 points of it (``check-utilization``), which
 covers the spread of synthesis and placement repair between runs
-(5,968 um2 in slice_ci_flow and 5,950 um2, 50.7%, in run
-flat_hold_views). The clock tree, about 7,300 hold buffers and later
-repair then add about 10% of cell area, so the routed slice stands at
-56.0% (run flat_hold_views), which routes.
+(5,968 um2 in slice_ci_flow and 5,990 um2, 51.0%, in the release
+run). The clock tree, about 7,400 hold buffers and later repair then
+add about 12% of cell area, so the routed slice stands at 57.1%, which
+routes with no router violation (release run).
 
 Data flows from north to south. The input registers and comparators lie
 in a band of about 43 um along the north edge. The SRAM pairs stand in
@@ -1078,7 +1078,7 @@ any port, shift mode        4.0 ns         5.0 ns
 The top's port registers, from whose mean arrival the records are
 launched, lie earlier than the slices' registers, most of all the lane
 registers behind their clock gates. A slice therefore repairs the hold
-of its record inputs as if a record arrived 15 ps before its own mean
+of its record inputs as if a record arrived 25 ps before its own mean
 arrival, on the branches into the lane registers, where the delay
 costs no setup (run flat_hold_views). The slice views are written with
 the slice's derates, so that their setup and hold arcs carry its own

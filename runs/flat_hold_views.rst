@@ -59,7 +59,13 @@ slice's clock-tree stage now repairs its record inputs with 15 ps more
 hold, on the branches into the lane registers alone, and reads its
 constraints again. That took 6,211 hold buffers in the slice at the
 tree stage, about 1,200 more, and left the top 1,778 and 29,980
-instances. The top's own 20 ps margin on the record ports of four
+instances.
+
+Once the slice's M5 straps were doubled (run slice_grid), the top on
+the new views missed hold by 4.4 ps on 104 record bits into the slices
+at the fast corner, after its repair on global routes for setup. The
+slice's margin on its record inputs was raised to 25 ps: 6,999 hold
+buffers at its tree stage, and 82 in the top. The top's own 20 ps margin on the record ports of four
 slices, which only stood in for the missing derates, was removed.
 
 3 Results

@@ -150,12 +150,12 @@ unset_case_analysis [get_ports scan_en]
 # The top launches records from its own port registers, whose mean
 # arrival lies earlier than that of the slices' registers, so a record
 # bit reaches the slice sooner than its budget of 0 ps after the
-# slice's mean. The slice repairs its record inputs with 15 ps more,
+# slice's mean. The slice repairs its record inputs with 25 ps more,
 # on the branches into the late, gated lane registers, where the
 # delay costs no setup; the top's repair put it on the whole bit and
 # missed setup on the address logic (run flat_hold_views).
 set reference [at_mean_arrival clk_trace]
-set_input_delay {*}$reference -min -15 [get_ports {rec_valid[*] rec_data[*]}]
+set_input_delay {*}$reference -min -25 [get_ports {rec_valid[*] rec_data[*]}]
 repair_timing -hold -hold_margin 16
 source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
