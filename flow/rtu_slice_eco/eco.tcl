@@ -14,9 +14,18 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ECO_BASE_DB)
 
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+# The port budgets count from the register nearest the mean clock
+# arrival, which the constraints pick when they are read. Read before
+# the extracted parasitics, they picked one 3 ps early at the top, and
+# the 1,000 record pins into the slices missed hold. They are read
+# again after each extraction.
+proc constrain {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+constrain
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -413,6 +422,7 @@ proc extract {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
+  constrain
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
