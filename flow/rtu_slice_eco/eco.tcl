@@ -458,6 +458,17 @@ if {$::env(ECO_REPAIR)} {
 # more misses than that call for a repair round instead. A pin without
 # the setup slack for the cell keeps its miss, which stays in the report.
 if {[info exists ::env(ECO_HOLD_CELL)] && $::env(ECO_HOLD_CELL) ne ""} {
+  # The router's extraction reads the record pins into the slices about
+  # 2 ps worse in hold than sign-off's on the same base top (-6.3 ps on
+  # 882 pins against -4.4 ps on 104). Where the ECO leaves those nets
+  # as they are, the pins are picked on the base's sign-off parasitics.
+  if {[info exists ::env(ECO_HOLD_SPEF)] && $::env(ECO_HOLD_SPEF) ne ""} {
+    read_spef -corner fast $::env(ECO_HOLD_SPEF)
+    constrain
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+  }
+
   set hold_pins {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
                       -group_path_count 1000 -endpoint_path_count 1] {

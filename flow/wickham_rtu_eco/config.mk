@@ -8,7 +8,7 @@
 # slices are the ECO slice's views (SLICE_BUILD on the command line).
 ECO_BASE_RESULTS ?= $(PROJECT_DIR)/build/flow/wickham_rtu/results
 ECO_BASE_FILES    = $(addprefix $(ECO_BASE_RESULTS)/,1_synth.v 6_final.odb 6_final.v 6_final.sdc) \
-                    $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB)
+                    $(SLICE_LEF) $(SLICE_SLOW_LIB) $(SLICE_FAST_LIB) $(ECO_HOLD_SPEF)
 
 ECO_NETLIST = $(RESULTS_DIR)/1_synth.v
 
@@ -35,4 +35,12 @@ ECO_REPAIR = 0
 ECO_HOLD_CELL   = BUFx2_ASAP7_75t_R
 ECO_HOLD_MARGIN = 0
 ECO_HOLD_SETUP  = 45
-ECO_HOLD_MOST   = 20
+
+# The base top already misses hold in sign-off on 104 record pins into
+# slices 2, 3 and 5 (-4.4 ps), so the bound leaves room for them.
+ECO_HOLD_MOST   = 120
+
+# Pins are picked on the fast-corner parasitics of the base top's
+# sign-off run, since the router's extraction reads the record pins
+# about 2 ps worse.
+ECO_HOLD_SPEF ?= $(PROJECT_DIR)/build/signoff/wickham_rtu/parasitics/FF.spef
