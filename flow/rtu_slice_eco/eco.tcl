@@ -462,8 +462,13 @@ if {[info exists ::env(ECO_HOLD_CELL)] && $::env(ECO_HOLD_CELL) ne ""} {
   # 2 ps worse in hold than sign-off's on the same base top (-6.3 ps on
   # 882 pins against -4.4 ps on 104). Where the ECO leaves those nets
   # as they are, the pins are picked on the base's sign-off parasitics.
+  # Both corners take them, because the reference register of the port
+  # budgets is picked on both: with the slow corner left on the router's
+  # extraction, 247 pins missed.
   if {[info exists ::env(ECO_HOLD_SPEF)] && $::env(ECO_HOLD_SPEF) ne ""} {
-    read_spef -corner fast $::env(ECO_HOLD_SPEF)
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_HOLD_SPEF)
+    }
     constrain
     report_worst_slack -min -digits 1
     report_tns -min -digits 1

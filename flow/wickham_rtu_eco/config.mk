@@ -40,7 +40,7 @@ ECO_HOLD_SETUP  = 45
 # slices 2, 3 and 5 (-4.4 ps), so the bound leaves room for them.
 ECO_HOLD_MOST   = 120
 
-# Pins are picked on the fast-corner parasitics of the base top's
-# sign-off run, since the router's extraction reads the record pins
-# about 2 ps worse.
+# Pins are picked on the parasitics of the base top's sign-off run,
+# one file for every corner, since the router's extraction reads the
+# record pins about 2 ps worse.
 ECO_HOLD_SPEF ?= $(PROJECT_DIR)/build/signoff/wickham_rtu/parasitics/FF.spef
