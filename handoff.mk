@@ -5,6 +5,7 @@
 #
 #   make handoff                              base revision from build/
 #   make handoff HANDOFF_BUILD=DIR            from the flow and sign-off runs in DIR
+#   make handoff REVISION=eco                 ECO revision from build/eco and its sign-off runs
 #   make handoff REVISION=eco HANDOFF_BUILD=DIR HANDOFF_CONFIG_rtu_slice=NAME ...
 #
 # Every file is copied from the revision's flow and sign-off runs, or
@@ -19,6 +20,21 @@
 
 REVISION       ?= base
 HANDOFF_BUILD  ?= build
+
+# The ECO revision's levels are built by make eco-slice and eco-top
+# under build/eco, and signed off with their own configurations. A
+# hand-off never runs those stages again, because that would leave the
+# sign-off runs behind their databases.
+ifeq ($(REVISION),eco)
+HANDOFF_FLOW_ROOT           ?= $(HANDOFF_BUILD)/eco/flow
+HANDOFF_CONFIG_rtu_slice    ?= rtu_slice_eco
+HANDOFF_CONFIG_wickham_rtu  ?= wickham_rtu_eco
+HANDOFF_SIGNOFF_rtu_slice   ?= $(HANDOFF_BUILD)/signoff/eco_slice_final
+HANDOFF_SIGNOFF_wickham_rtu ?= $(HANDOFF_BUILD)/signoff/eco_top_final
+HANDOFF_STAGES              ?=
+endif
+
+HANDOFF_FLOW_ROOT ?= $(HANDOFF_BUILD)/flow
 HANDOFF_LEVELS ?= rtu_slice wickham_rtu
 HANDOFF_MODES  ?= func shift
 HANDOFF_DIR    ?= $(PROJECT_DIR)/build/handoff/$(REVISION)
@@ -44,7 +60,7 @@ HANDOFF_STAGES    ?= $(if $(HANDOFF_OWN_BUILD),final abstract)
 
 # where each level's runs lie
 define handoff_sources
-HANDOFF_FLOW_$(1)     ?= $(HANDOFF_BUILD)/flow/$(1)
+HANDOFF_FLOW_$(1)     ?= $(HANDOFF_FLOW_ROOT)/$(1)
 HANDOFF_VIEWS_$(1)    ?= $$(HANDOFF_FLOW_$(1))/views
 HANDOFF_VIEW_LOGS_$(1) ?= $$(dir $$(HANDOFF_VIEWS_$(1)))logs
 HANDOFF_SIGNOFF_$(1)  ?= $(HANDOFF_BUILD)/signoff/$$(HANDOFF_CONFIG_$(1))
