@@ -419,6 +419,7 @@ class Patch:
         self.base, self.new, self.layout = base, new, layout
         self.base_sim = Simulation(base, functions)
         self.new_sim = Simulation(new, functions)
+        self.layout_sim = Simulation(layout, functions)
         self.base_nets = {}
         self.base_values = defaultdict(list)
         for net in base.driver:
@@ -627,7 +628,14 @@ class Patch:
                 return None
             return self.layout.cells[flop][1].get(pin)
         if cell in self.layout.cells:
-            return self.layout.cells[cell][1].get(pin)
+            result = self.layout.cells[cell][1].get(pin)
+            # Timing repair restructures logic around the names it keeps
+            # (an inverter put ahead of a kept inverter, for one), so a
+            # layout net of the base's name may carry another function.
+            # It is reused only where its values agree with the base net.
+            if result is not None and self.layout_sim.of(result) != self.base_sim.of(net):
+                return None
+            return result
         return None
 
     def build(self, net):
