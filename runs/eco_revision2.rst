@@ -10,36 +10,84 @@ Revision 2 ECO runs
 1 Runs
 ======
 
-The ECO was first run on the base of the morning, and again on the base
-rebuilt with the slice's SRAM leaf buffers, the record inputs' extra
-hold margin and the derated views. The second set of runs is the one
-that counts. It used the following commands.
+Revision 2 was run as an ECO on the final base, whose slice was rebuilt
+with M5 straps every 2.7 um and whose top was rebuilt over that slice.
+The runs on the two earlier bases are summed up in the table of section
+1.2. The runs on the final base used the following commands.
 
 ::
 
+  signoff run signoff/wickham_rtu.toml --only slack -j 4 --out build/signoff/base_top_slack
   make eco-slice NUM_CORES=4
-  make eco-top NUM_CORES=4
-  signoff run signoff/rtu_slice_eco.toml --only frozen,goals,slack,equiv,rtl -j 4 --out build/signoff/eco_slice_try3
-  signoff run signoff/rtu_slice_eco.toml --only frozen,placement,goals -j 2 --out build/signoff/eco_slice_goals
-  signoff run signoff/wickham_rtu_eco.toml --only frozen,goals,slack,placement -j 4 --out build/signoff/eco_top_try
-  signoff run signoff/wickham_rtu_eco.toml --only frozen,placement,bench,goals -j 4 --out build/signoff/eco_top_goals
-  signoff run signoff/wickham_rtu_eco.toml --only bench -j 2 --out build/signoff/eco_top_bench
-  signoff run signoff/rtu_slice_eco.toml --only bench -j 2 --out build/signoff/eco_slice_bench
-  make check-scan-shift SCAN_NETLIST=$PWD/build/eco/flow/rtu_slice/results/6_final.v CHECKS_DIR=$PWD/build/eco/checks
+  make eco-top NUM_CORES=4 ECO_HOLD_SPEF=$PWD/build/signoff/base_top_slack/parasitics/FF.spef
+  signoff run signoff/rtu_slice_eco.toml --only frozen,placement,goals,slack,equiv,rtl -j 4 --out build/signoff/eco_slice_final
+  signoff run signoff/wickham_rtu_eco.toml --only frozen,placement,slack,goals,bench -j 4 --out build/signoff/eco_top_final
+  signoff run signoff/rtu_slice_eco.toml --only rebuilt -j 1 --out build/signoff/eco_slice_rebuilt_before
+  make handoff REVISION=eco
+  signoff run signoff/rtu_slice_eco.toml --only rebuilt -j 1 --out build/signoff/eco_slice_rebuilt
+  signoff run signoff/wickham_rtu_eco.toml --only rebuilt -j 1 --out build/signoff/eco_top_rebuilt
 
-The goals need ``die_area_um2``, which only the placement check
-measures, and the top's goals need the bench's figures too, so a
-selection without those checks leaves the goals in error. The runs with
-them pass the goals at both levels. The slice ECO was run a second time
-after the hold section was added to the ECO script, and its DEF and
-netlist came out identical.
+The ECO and its sign-off runs were made twice at both levels, the
+second time after the correction of section 3. The tables give the
+second runs. The top's ECO reads the base top's sign-off parasitics
+(section 2), so the base top's slack check was run first. Its run
+folder is named on the command line, since the base configuration's
+own run folder, ``build/signoff/wickham_rtu``, holds no run of the
+final base.
 
-The table below compares the runs. Slack is the flow's extraction, both
-corners in one session, except where sign-off is named.
+1.1 Final base
+--------------
+
+The results of the sign-off runs are listed below.
+
+===========================  ==========  ==========================================
+Run                          Check       Result
+===========================  ==========  ==========================================
+base top, slack              slack       FAIL, hold -4.4 ps on 104 endpoints
+ECO slice                    frozen      PASS, 5 of 5
+ECO slice                    placement   PASS, 4 of 4
+ECO slice                    goals       PASS, 2 of 2
+ECO slice                    slack       PASS, 36 of 36
+ECO slice                    equiv       PASS, 6 of 6
+ECO slice                    rtl         PASS, 7 of 7
+ECO top                      frozen      PASS, 4 of 4
+ECO top                      placement   PASS, 4 of 4
+ECO top                      bench       PASS, 16 of 16
+ECO top                      slack       FAIL, hold -1.7 ps on 146 endpoints
+ECO top                      goals       PASS, 4 of 4
+===========================  ==========  ==========================================
+
+The figures of the two ECO levels are given below. Flow slack is the
+ECO stage's own extraction with both corners in one session.
+
+=============================  ==========  ==========  ==========
+Figure                         base top    ECO slice   ECO top
+=============================  ==========  ==========  ==========
+cells added                                189         114
+cells moved                                3           0
+cells resized                              9           0
+cells removed                              100         5
+flow setup slack (ps)                      +7.0        +27.1
+flow hold slack (ps)                       +12.5       -4.5
+sign-off setup slack (ps)      +36.3       +29.6       +26.9
+sign-off hold slack (ps)       -4.4        +12.5       -1.7
+hold endpoints missed          104         0           146
+=============================  ==========  ==========  ==========
+
+Of the top's 114 added cells, 5 are the patched cone of
+``u_top_regs.access_read_data[8]`` and ``[9]`` and 109 are hold delay
+cells (``BUFx2_ASAP7_75t_R``) before record pins of the slices.
+
+1.2 Earlier bases
+-----------------
+
+The ECO was first run on the base of the morning, and again on the
+base rebuilt with the slice's SRAM leaf buffers, the record inputs'
+extra hold margin and the derated views. Those runs are compared below.
 
 =============================  ==========  ==========  ==========  ==========
 Figure                         first run   slice       slice       top
-                               old base    old base    current     current
+                               old base    old base    second      second
 =============================  ==========  ==========  ==========  ==========
 cells added                    253         213         185         5
 cells moved                    0           2           3           0
@@ -52,78 +100,110 @@ sign-off hold slack (ps)                   +10.2       +10.0       +3.2
 equivalence                                fail        pass
 =============================  ==========  ==========  ==========  ==========
 
-2 Equivalence of reg_rdata[0] to [8]
-====================================
-
-Sign-off's equivalence check of the first ECO slice failed on nine
-registers:
-
-::
-
-  FAIL  equiv        5 of 6 items passed, 228 s
-          fail registers: 9 of 6695 registers' next states differ from the synthesised netlist
-
-The cones of these registers in the ECO layout's netlist were compared
-with the new netlist by their supports, the registers and ports that
-each cone reaches. The cone of reg_rdata[0] reached neither
-capture_line[0] nor capture_valid, so it had not been patched at all.
-The cones of reg_rdata[1] to [8] reached eleven registers of
-u_front.u_allocator (active, residue, slot_stop, start_pending), which
-the read multiplexer never reads.
-
-The cone patch paired nets by their values over random leaf values. The
-new read term, CAPTURE's address decode with capture_valid and a bit of
-capture_line, is true in too few random patterns to differ from the old
-constant, so reg_rdata[0] looked unchanged. Other nets of the new read
-multiplexer took base nets of the allocator that had the same values in
-every pattern. Random simulation of the ECO netlist shares this blind
-spot, which is why it found no difference.
-
-Nets are now paired by value and support together. Where the values
-agree and the supports differ, a SAT proof of the two cones decides.
-The proof found reg_rdata[0] changed and the new netlist's slot_stop and
-line_stop_s3 equal to the base ones, whose cones read trace_mode
-redundantly. The patch shrank from 197 copied gates to 170, and the
-slice passes equivalence and the RTL comparison:
-
-::
-
-  PASS  frozen       5 of 5 items passed, 97 s
-  PASS  equiv        6 of 6 items passed, 166 s
-  PASS  rtl          7 of 7 items passed, 302 s
-          note: not a full proof: 10 of 20986 compare points rest on 20000 random cycles (u_drain.dropped_count[0], ...)
-  PASS  slack        36 of 36 items passed, 326 s
-  ERROR goals        1 of 2 items passed, 0 s
-          error die_area_um2: this run measured no figure die_area_um2
-
-With the placement check in the selection the goals pass (2 of 2,
-eco_cells_touched 188 of at most 250).
-
-3 Top hold
+2 Top hold
 ==========
 
-On the old base the top missed hold by 0.5 ps on u_slice1/rec_data[503]
-and [504], and its repair round had put 2,141 buffers on them. The ECO
-stage of a level without the repair round now puts one delay cell
-(BUFx2_ASAP7_75t_R) beside each pin that misses hold, at most 20, with
-insert_buffer and its own instance and net names. A cell costs about
-30 ps of setup on rec_data[758] at the slow corner, because the record
-bits are tight both ways, so a pin with less than 45 ps of setup slack
-keeps its miss and is reported.
+On the final base, ``make eco-top`` stopped after the patch route:
 
-On the current base the top meets hold at +0.4 ps without a cell, and
-the stage inserts none. Sign-off's slack check passes at the top with
-+14.6 ps of setup and +3.2 ps of hold. Trials with a 2 ps margin inserted six to eight
-cells, and the setup slack fell from +13.9 ps to +0.0 and -0.4 ps, so
-no margin is kept.
+::
+
+  worst slack min -9.6
+  tns min -7333.5
+  [ERROR FLW-0309] 1000 hold endpoints, more than 20
+
+Every failing endpoint was a record pin into a slice, such as
+``rec3_data[759]`` into ``u_slice3/rec_data[759]``. The ECO slice was
+not the cause. The unmodified base top, read the same way with the base
+slice's views, gave the same -9.6 ps.
+
+A record's minimum input delay counts from the register nearest the
+mean clock arrival, which the constraints pick when they are read. The
+ECO stage read them before any parasitics, so the register was picked
+on clock arrivals without wires, and after extraction its clock came
+3.3 ps early (``u_trace_fifo.gen_entry[2].word[113]`` at 287.1 ps,
+fast corner). The stage now reads the constraints again after each
+extraction, which gave -6.3 ps on 882 endpoints.
+
+The rest of the gap lay in the parasitics. On the same base top the
+router's extraction reads the record pins about 2 ps worse than the
+extraction of sign-off, and with sign-off's parasitics the ECO session
+read -4.4 ps on 108 endpoints. Sign-off itself failed the base top:
+
+::
+
+  FAIL  slack        34 of 36 items passed, 301 s
+          fail hold/func/FF: -0.004364 ns (at least 0), rec3_data[759] to u_slice3/rec_data[759]; 104 of 23590 endpoints miss, by 0.08296 ns in all
+
+The base top therefore misses hold on its own, and no handful of cells
+can mend it. The top's ECO stage now picks its hold pins on the base
+top's sign-off parasitics (``ECO_HOLD_SPEF``, read for both corners,
+since the reference register is picked on both) and may place up to 120
+delay cells, each on a pin with more than 45 ps of setup slack. With
+the slow corner left on the router's extraction, 247 pins had missed.
+
+The first ECO top placed 115 cells, and sign-off still failed it, on
+other pins:
+
+::
+
+  FAIL  slack        34 of 36 items passed, 308 s
+          fail hold/func/FF: -0.001007 ns (at least 0), rec3_data[500] to u_slice3/rec_data[500]; 153 of 23590 endpoints miss, by 0.06583 ns in all
+
+None of the 115 mended pins missed. The reference register had moved
+from ``u_funnel_control.write_data[228]`` to
+``u_trace_fifo.gen_entry[7].word[249]``. The midpoints of their early
+and late arrivals differ by 0.15 ps, but the early clock of the new one
+comes 1.0 ps sooner (297.8 ps against 298.8 ps). The record pins have
+no margin for such a move. On the base top 253 of them lie within 1 ps
+of a miss and 514 within 2 ps, more than the ECO's budget of 250 cells,
+so a delay cell before each pin cannot close the top. The record hold
+into the slices has to be mended in the base top.
+
+The top was run again over the corrected ECO slice of section 3, and
+placed 109 delay cells. Sign-off failed it in the same way, with the
+same reference register as the first ECO top:
+
+::
+
+  FAIL  slack        34 of 36 items passed, 320 s
+          fail hold/func/FF: -0.001747 ns (at least 0), rec3_data[522] to u_slice3/rec_data[522]; 146 of 23590 endpoints miss, by 0.0687 ns in all
+
+3 Equivalence of the read data
+==============================
+
+The first sign-off of the ECO slice on the final base failed the
+equivalence and RTL checks on ten registers:
+
+::
+
+  FAIL  equiv        5 of 6 items passed, 240 s
+          fail registers: 10 of 6695 registers' next states differ from the synthesised netlist: u_regs.reg_rdata[0], u_regs.reg_rdata[1], u_regs.reg_rdata[2], u_regs.reg_rdata[31], u_regs.reg_rdata[3] and 5 more
+
+A random simulation of the ECO netlist against the new one traced the
+fault to a copied AND5 that read the layout net ``_07564_``. The cone
+patch takes a layout net for the base net of the same driver. In the
+synthesized base, cell ``_34647_`` inverts the QN of
+``u_regs.request_addr[2]`` onto ``_07564_``. In the routed base, timing
+repair had put an inverter (``rebuffer1660``) ahead of ``_34647_`` and
+restructured its loads, so ``_07564_`` carries the complement there.
+The patch now simulates the layout too and reuses a layout net only
+where its values agree with those of the base net. It copies 173 gates
+(2 more) and reuses 63 nets, and the slice passes equivalence and the
+RTL comparison again.
+
+On the second base the same registers had failed for another reason:
+nets were paired by value alone, and the new read term is true in too
+few random patterns to differ from the old constant. Nets have been
+paired by value and support since then, with a SAT proof where the
+values agree and the supports differ.
 
 4 Scan chains
 =============
 
-The new flops join the chain of the nearest base flop, which is chain 0
-for all of them: 14 follow u_ring.write_data[3] and one follows
-u_regs.g_cmp[2].u_control.value[4]. The scan shift passes on the
-following chains.
+The new flops join the chain of the nearest base flop. On the second
+base that was chain 0 for all 15 of them. The chain lengths below were
+measured by the scan shift on that base and were not measured again on
+the final base.
 
 ==========  ==========  ==========
 Chain       Flops       Predicted
@@ -134,25 +214,54 @@ Chain       Flops       Predicted
 3           1,670       1,673
 ==========  ==========  ==========
 
-The stitching is kept, and the specification's table of chain lengths
-is to be corrected to the measured lengths.
-
 5 Bench
 =======
 
-The patch now carries the model and testbench of revision 2 beside the
-RTL. The patched design description gives the bench RTU_REVISION = 2
-and the run ``+test=center``. The top's bench already has twelve runs,
-the most that sign-off takes, so its second random seed runs as an extra
-bench with the same define. The bench check passes on both sign-off
-configurations, with ``+test=center`` among the runs.
+The patch carries the model and testbench of revision 2 beside the RTL.
+The patched design description gives the bench RTU_REVISION = 2 and
+the run ``+test=center``. The top's bench already has twelve runs, the
+most that sign-off takes, so its second random seed runs as an extra
+bench with the same define. The top's bench check passed on the final
+base.
 
-6 Open
+6 Hand-off
+==========
+
+``make handoff REVISION=eco`` takes both levels from ``build/eco`` and
+from the ECO sign-off runs named in section 1, and writes 14 files a
+level into ``build/handoff/eco``. It runs no flow stage. Before the
+hand-off the pin-order check of the ECO slice failed for want of the
+built file. After it, both ECO configurations fail the check:
+
+::
+
+  FAIL  rebuilt      0 of 1 items passed, 0 s
+          fail handoff/rtu_slice.pins: differs from build/handoff/eco/rtu_slice/rtu_slice.pins
+
+The ECO keeps the pins. Its pin orders are identical to those written
+from the final base's routed DEF at both levels. The committed pin
+orders are those of the earlier base, whose slice had its record pins
+2.16 um further east (``rec_data[0]`` at x = 27.42 um against 25.26 um),
+so the base configurations' own check will fail in the same way until
+the committed files follow the final base.
+
+7 Open
 ======
 
-* The equivalence and RTL comparisons of the top were not run, nor
-  DRC, LVS, the drop, gate-level simulation, coverage, mutants and flat
-  timing at either level.
+* The top misses hold at the fast corner in sign-off, in both
+  revisions: -4.4 ps on 104 record pins in the base, -1.7 ps on 146 in
+  the ECO. The record hold into the slices must be mended in the base
+  top. The 109 delay cells of the ECO top can then go, and its ECO
+  returns to the 5 cells of the patched cone.
+* The committed pin orders are those of the earlier base, so the
+  pin-order check fails at both levels of both revisions.
+* The top's ECO reads the base top's sign-off parasitics, which exist
+  only once the base top's slack check has run. These runs named the
+  file on the command line.
+* Not run on the final base: the scan shift, the equivalence and RTL
+  comparisons of the top, the slice's bench, and at either level DRC,
+  LVS, the drop, gate-level simulation, coverage, mutants and flat
+  timing.
 * The router leaves 327 spacing markers on the M8 and M9 supply straps
   of the top, as it does on the base top.
 * The second random seed of the top's bench runs only in coverage and

@@ -30,3 +30,5 @@ slice_signoff_review,final,30.7,0.0,8.4,0,0,6352,42072
 top_signoff_review,final,12.3,0.0,3.6,0,0,4606,28587
 eco_slice_revision2,final,20.0,0.0,10.0,,,6527,44893
 eco_top_revision2,final,14.6,0.0,3.2,,,4734,29971
+eco_slice_final_base,final,29.6,0.0,12.5,,,6595,
+eco_top_final_base,final,26.9,0.0,-1.7,,,4601,
