@@ -23,6 +23,7 @@ The runs on the two earlier bases are summed up in the table of section
   signoff run signoff/rtu_slice_eco.toml --only frozen,placement,goals,slack,equiv,rtl -j 4 --out build/signoff/eco_slice_final
   signoff run signoff/wickham_rtu_eco.toml --only frozen,placement,slack,goals,bench -j 4 --out build/signoff/eco_top_final
   signoff run signoff/rtu_slice_eco.toml --only rebuilt -j 1 --out build/signoff/eco_slice_rebuilt_before
+  make check-scan-shift SCAN_NETLIST=$PWD/build/eco/flow/rtu_slice/results/6_final.v CHECKS_DIR=$PWD/build/eco/checks
   make handoff REVISION=eco
   signoff run signoff/rtu_slice_eco.toml --only rebuilt -j 1 --out build/signoff/eco_slice_rebuilt
   signoff run signoff/wickham_rtu_eco.toml --only rebuilt -j 1 --out build/signoff/eco_top_rebuilt
@@ -200,16 +201,16 @@ values agree and the supports differ.
 4 Scan chains
 =============
 
-The new flops join the chain of the nearest base flop. On the second
-base that was chain 0 for all 15 of them. The chain lengths below were
-measured by the scan shift on that base and were not measured again on
-the final base.
+The new flops join the chain of the nearest base flop. On the final
+base 14 of them follow ``u_drain.range_first[2]`` in chain 1, and one
+follows ``u_regs.g_cmp[1].g_word[0].u_word.value[4]`` in chain 0. The
+scan shift of the ECO slice's netlist passes on the following chains.
 
 ==========  ==========  ==========
 Chain       Flops       Predicted
 ==========  ==========  ==========
-0           1,685       1,674
-1           1,670       1,674
+0           1,671       1,674
+1           1,684       1,674
 2           1,670       1,674
 3           1,670       1,673
 ==========  ==========  ==========
@@ -258,8 +259,8 @@ the committed files follow the final base.
 * The top's ECO reads the base top's sign-off parasitics, which exist
   only once the base top's slack check has run. These runs named the
   file on the command line.
-* Not run on the final base: the scan shift, the equivalence and RTL
-  comparisons of the top, the slice's bench, and at either level DRC,
+* Not run on the final base: the top's scan shift, the equivalence and
+  RTL comparisons of the top, the slice's bench, and at either level DRC,
   LVS, the drop, gate-level simulation, coverage, mutants and flat
   timing.
 * The router leaves 327 spacing markers on the M8 and M9 supply straps
