@@ -14,9 +14,18 @@ foreach lib $::env(FAST_LIB_FILES) {
 }
 read_db $::env(ECO_BASE_DB)
 
-set ::clock_tree_built 1
-read_sdc $::env(ECO_SDC)
-set_propagated_clock [all_clocks]
+# The port budgets count from the register nearest the mean clock
+# arrival, which the constraints pick when they are read. Read before
+# the extracted parasitics, they picked one 3 ps early at the top, and
+# the 1,000 record pins into the slices missed hold. They are read
+# again after each extraction.
+proc constrain {} {
+  set ::clock_tree_built 1
+  read_sdc $::env(ECO_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+constrain
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_dont_use $::env(DONT_USE_CELLS)
 
@@ -413,6 +422,7 @@ proc extract {} {
   foreach corner {slow fast} {
     read_spef -corner $corner $::env(ECO_SPEF)
   }
+  constrain
   report_worst_slack -max -digits 1
   report_tns -max -digits 1
   report_worst_slack -min -digits 1
@@ -448,6 +458,22 @@ if {$::env(ECO_REPAIR)} {
 # more misses than that call for a repair round instead. A pin without
 # the setup slack for the cell keeps its miss, which stays in the report.
 if {[info exists ::env(ECO_HOLD_CELL)] && $::env(ECO_HOLD_CELL) ne ""} {
+  # The router's extraction reads the record pins into the slices about
+  # 2 ps worse in hold than sign-off's on the same base top (-6.3 ps on
+  # 882 pins against -4.4 ps on 104). Where the ECO leaves those nets
+  # as they are, the pins are picked on the base's sign-off parasitics.
+  # Both corners take them, because the reference register of the port
+  # budgets is picked on both: with the slow corner left on the router's
+  # extraction, 247 pins missed.
+  if {[info exists ::env(ECO_HOLD_SPEF)] && $::env(ECO_HOLD_SPEF) ne ""} {
+    foreach corner {slow fast} {
+      read_spef -corner $corner $::env(ECO_HOLD_SPEF)
+    }
+    constrain
+    report_worst_slack -min -digits 1
+    report_tns -min -digits 1
+  }
+
   set hold_pins {}
   foreach path_end [find_timing_paths -path_delay min -slack_max $::env(ECO_HOLD_MARGIN) \
                       -group_path_count 1000 -endpoint_path_count 1] {
