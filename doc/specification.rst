@@ -75,15 +75,17 @@ and ``scan_out[4s+3:4s]``. Clock gates (``rtu_clock_gate``) are forced
 open by ``scan_en``. No chain ends on the first stage of a synchronizer.
 
 In revision 2 the 15 registers of the centered-trigger mode (5.10) join
-the slice's existing chains and clock leaves, so the chains may differ by
-one flip-flop. The slice chain lengths are given in the following table.
+the slice's existing clock leaves and, each, the chain of the nearest
+base register, so the chains are no longer equal. The slice chain
+lengths are given in the following table (revision 2 from run
+eco_revision2).
 The top's chains are the same in both revisions.
 
 ==========  ==========  ==========================
 Revision    Registers   Chains 0 to 3
 ==========  ==========  ==========================
 1           6,680       1,670 each
-2           6,695       1,674, 1,674, 1,674, 1,673
+2           6,695       1,671, 1,684, 1,670, 1,670
 ==========  ==========  ==========================
 
 2.3 Resets
@@ -1047,14 +1049,15 @@ fed at a point, because each slice's current rises through its own pins
 rather than spreading evenly.
 
 With 10% of the 2% share kept in hand, the mesh may take 1.15%, so R
-must stay under 1.09 ohm on VDD and, at 12.1 mA a bump, under 1.00 ohm
-on VSS before its own fixed part. The straps are 2.0 um wide, the widest
+must stay under 1.09 ohm on VDD. VSS carries 9% more current a bump and
+is left with less in hand. The straps are 2.0 um wide, the widest
 that the grid generator joins with its via arrays, and a rail's straps
 repeat every 5.4 um with 0.7 um between VDD and VSS. That is R = 1.08 ohm
 and a pitch equal to that of the M7 straps below, so every M7 strap meets
 an M8 strap of its rail. The mesh covers 74% of M8 and M9, which carry
-no signals in the top. Together with a slice's own 0.92%, each rail stays
-under its 3% (table in runs/checks.rst).
+no signals in the top. The release run read 1.82% on VDD and 1.93% on
+VSS in the top, and 0.54% and 0.40% inside a slice, so each rail stays
+under its 3% with 2.36% and 2.33% (``check-ir-sum``, runs/checks.rst).
 
 15 Port budgets
 ===============

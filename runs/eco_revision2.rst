@@ -36,8 +36,51 @@ folder is named on the command line, since the base configuration's
 own run folder, ``build/signoff/wickham_rtu``, holds no run of the
 final base.
 
-1.1 Final base
---------------
+1.1 Release base
+----------------
+
+The base of the release run (slice record inputs repaired with 25 ps,
+run flat_hold_views) was taken as the start of the final runs, with
+these commands in the project's own build, whose databases equal the
+release run's bit for bit.
+
+::
+
+  make eco-slice NUM_CORES=4
+  make eco-top NUM_CORES=4 ECO_HOLD_SPEF=<release run>/signoff/wickham_rtu/parasitics/FF.spef
+  signoff run signoff/rtu_slice_eco.toml --only frozen,placement,goals,slack,equiv,rtl -j 4 --out build/signoff/eco_slice_final
+  signoff run signoff/wickham_rtu_eco.toml --only frozen,placement,slack,goals,bench -j 4 --out build/signoff/eco_top_final
+  make check-scan-shift SCAN_NETLIST=$PWD/build/eco/flow/rtu_slice/results/6_final.v CHECKS_DIR=$PWD/build/eco/checks
+  make handoff REVISION=eco
+  signoff run signoff/rtu_slice_eco.toml --only rebuilt -j 1 --out build/signoff/rtu_slice_eco_rebuilt
+  signoff run signoff/wickham_rtu_eco.toml --only rebuilt -j 1 --out build/signoff/wickham_rtu_eco_rebuilt
+
+The results are listed below. Every check that ran passed.
+
+=============================  ==========  ==========
+Figure                         ECO slice   ECO top
+=============================  ==========  ==========
+cells added plus moved         189         10
+cells resized                  7           0
+cells removed                  100         5
+sign-off setup slack (ps)      +16.0       +40.6
+sign-off hold slack (ps)       +12.7       +2.6
+frozen, placement, goals       pass        pass
+equiv, rtl                     pass        not run
+bench                          not run     pass, 16 runs
+rebuilt (pin order)            pass        pass
+=============================  ==========  ==========
+
+With the base top's record hold mended in the slice, the top's ECO
+placed five delay cells beside the five cells of its patched cone. The
+scan chains of the ECO slice hold 1,671, 1,684, 1,670 and 1,670
+flip-flops, and the shift passes through each. Not run for revision 2:
+the whole sign-off of either level (DRC, LVS, drop, gate simulation,
+coverage, mutants and the rest), the top's equivalence and RTL checks,
+and the own checks other than scan shift.
+
+1.2 Base before the record margin
+---------------------------------
 
 The results of the sign-off runs are listed below.
 
@@ -79,7 +122,7 @@ Of the top's 114 added cells, 5 are the patched cone of
 ``u_top_regs.access_read_data[8]`` and ``[9]`` and 109 are hold delay
 cells (``BUFx2_ASAP7_75t_R``) before record pins of the slices.
 
-1.2 Earlier bases
+1.3 Earlier bases
 -----------------
 
 The ECO was first run on the base of the morning, and again on the
