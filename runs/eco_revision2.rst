@@ -282,31 +282,22 @@ built file. After it, both ECO configurations fail the check:
   FAIL  rebuilt      0 of 1 items passed, 0 s
           fail handoff/rtu_slice.pins: differs from build/handoff/eco/rtu_slice/rtu_slice.pins
 
-The ECO keeps the pins. Its pin orders are identical to those written
-from the final base's routed DEF at both levels. The committed pin
-orders are those of the earlier base, whose slice had its record pins
-2.16 um further east (``rec_data[0]`` at x = 27.42 um against 25.26 um),
-so the base configurations' own check will fail in the same way until
-the committed files follow the final base.
+The ECO keeps the pins. The committed pin orders were then written
+again from the release base, and the check passes at both ECO levels
+(section 1.1).
 
 7 Open
 ======
 
-* The top misses hold at the fast corner in sign-off, in both
-  revisions: -4.4 ps on 104 record pins in the base, -1.7 ps on 146 in
-  the ECO. The record hold into the slices must be mended in the base
-  top. The 109 delay cells of the ECO top can then go, and its ECO
-  returns to the 5 cells of the patched cone.
-* The committed pin orders are those of the earlier base, so the
-  pin-order check fails at both levels of both revisions.
+* The whole sign-off runs of both ECO configurations, and so the ECO's
+  DRC, LVS, drop, gate-level simulation, coverage and mutants, the
+  top's equivalence and RTL comparisons and the top's scan shift.
+* The own checks on the ECO pair (flat timing, reset, SLVT share,
+  channels, utilization).
 * The top's ECO reads the base top's sign-off parasitics, which exist
-  only once the base top's slack check has run. These runs named the
-  file on the command line.
-* Not run on the final base: the top's scan shift, the equivalence and
-  RTL comparisons of the top, the slice's bench, and at either level DRC,
-  LVS, the drop, gate-level simulation, coverage, mutants and flat
-  timing.
+  only once the base top's run has extracted them. These runs named
+  the file on the command line.
 * The router leaves 327 spacing markers on the M8 and M9 supply straps
-  of the top, as it does on the base top.
+  of the top, as it does on the base top, where DRC passes.
 * The second random seed of the top's bench runs only in coverage and
   mutants, which count extra benches, and not in the bench check.
