@@ -8,18 +8,18 @@ rtu_slice,bench_steady_end_ns,842.7
 rtu_slice,bench_steady_start_ns,247.8
 rtu_slice,bench_store_loop_records_per_cycle,2.007
 rtu_slice,bench_trace_beats_per_ns,0.947
-rtu_slice,cell_area_um2,6352.36
+rtu_slice,cell_area_um2,6639.45
 rtu_slice,core_area_um2,17360.7
 rtu_slice,die_area_um2,18517.8
 rtu_slice,excepted_endpoints,0
 rtu_slice,exceptions,2
-rtu_slice,hold_slack_ns,0.008356
+rtu_slice,hold_slack_ns,0.014379
 rtu_slice,period_ns,0.888
-rtu_slice,power_mw,68.4081
-rtu_slice,setup_slack_ns,0.030666
+rtu_slice,power_mw,69.4194
+rtu_slice,setup_slack_ns,0.016646
 rtu_slice,synth_cells,33590
 rtu_slice,timed_endpoints,28652
-rtu_slice,wire_length_um,433929
+rtu_slice,wire_length_um,448498
 wickham_rtu,bench_atomic_loop_records_per_cycle,1.003
 wickham_rtu,bench_flush_latency_ns,49.2
 wickham_rtu,bench_halt_latency_cycles,5
@@ -29,16 +29,16 @@ wickham_rtu,bench_steady_end_ns,842.7
 wickham_rtu,bench_steady_start_ns,247.8
 wickham_rtu,bench_store_loop_records_per_cycle,2.007
 wickham_rtu,bench_trace_beats_per_ns,0.947
-wickham_rtu,cell_area_um2,4606.16
+wickham_rtu,cell_area_um2,4632.49
 wickham_rtu,core_area_um2,178137
 wickham_rtu,die_area_um2,180055
 wickham_rtu,excepted_endpoints,1104
 wickham_rtu,exceptions,12
-wickham_rtu,hold_slack_ns,0.003552
+wickham_rtu,hold_slack_ns,0.002661
 wickham_rtu,max_delays_ns,0.888
 wickham_rtu,period_ns,0.888
-wickham_rtu,power_mw,558.82
-wickham_rtu,setup_slack_ns,0.012301
-wickham_rtu,synth_cells,15739
+wickham_rtu,power_mw,566.867
+wickham_rtu,setup_slack_ns,0.041444
+wickham_rtu,synth_cells,15883
 wickham_rtu,timed_endpoints,47846
-wickham_rtu,wire_length_um,476798
+wickham_rtu,wire_length_um,480622
