@@ -19,9 +19,8 @@ each). It uses M1 to M7 for signals. M8 and M9 carry its power grid
 and supply pins.
 
 Each figure below names the run that gave it. The runs are recorded in
-runs/. The base revision's layouts were built from commit 2b8dfb7
-(slice, run slice_signoff_review) and commit 07f7c64 (top, run
-top_signoff_review).
+runs/. The base revision's layouts were built from commit 9627201 in
+its release run (run release_base), which signed off both levels.
 
 2 Hand-off files
 ================
@@ -72,12 +71,12 @@ command's SDC library, which the chip's timer must provide or replace.
 3 Outline and placement
 =======================
 
-The block's outline is 578.88 x 311.04 um (run top_signoff_review). It
+The block's outline is 578.88 x 311.04 um (run release_base). It
 may be placed in any of the orientations that its LEF allows
 (``SYMMETRY X Y``). The slices are placed in two rows of four, the
 south row mirrored about the x axis so that every slice's south edge
 faces the 25.92 um spine between the rows. Their places in the routed
-top (run top_signoff_review) are listed below, as the lower-left
+top (run release_base) are listed below, as the lower-left
 corner of each placed copy.
 
 ============  ==========  ==========  ===========  ============
@@ -101,8 +100,7 @@ mirrored row.
 ======
 
 The signal pins of each level lie on the edges listed below, counted
-from the pin order of the routed DEF (runs slice_signoff_review and
-top_signoff_review).
+from the pin order of the routed DEF (run release_base).
 
 =========  =====  =====  =====  =====  ===============================================
 Level      West   North  East   South  Layers
@@ -138,17 +136,15 @@ parasitics of their sign-off runs.
 ====================================  ============  ============  ================================
 Figure                                Slow corner   Fast corner   Run
 ====================================  ============  ============  ================================
-insertion delay, flat, limit 595 ps   550.1 ps      371.3 ps      checks
-skew, flat, limit 100 ps              100.7 ps      64.6 ps       checks (slow corner missed)
-latency in the slice, mean            191.7 ps                    slice_signoff_review
-latency to the top's own registers    510 ps                      top_signoff_review
+insertion delay, flat, limit 595 ps   489.9 ps      340.9 ps      release_base, checks
+skew, flat, limit 100 ps              71.1 ps       54.0 ps       release_base, checks
+latency in the slice, mean            196.7 ps                    release_base
+latency to the top's registers, mean  442.9 ps                    release_base
 ====================================  ============  ============  ================================
 
-The top's timing models were written with propagated clocks from the
-database of run top_signoff_review (run handoff_base). In the slow
-session the tree delivers the slices' clock pins from 264.0 ps and
-the top's registers up to 509.2 ps. The models carry no source
-latency.
+The top's timing models are written with propagated clocks from the
+top's final database, one corner a session (run handoff_base). The
+models carry no source latency.
 
 6 Port budgets
 ==============
@@ -171,9 +167,11 @@ any port, shift mode        4.0 ns      5.0 ns
 
 Inputs are driven by ``BUFx2_ASAP7_75t_R`` and outputs load 4 fF in
 the sign-off of both levels. The port registers of the slice lie at
-most 29.4 ps from the mean arrival against 44.4 ps (run
-slice_signoff_review), and those of the top at most 13.0 ps (run
-top_signoff_review).
+most 13.0 ps from the mean arrival against 44.4 ps, and those of the
+top at most 14.7 ps (run release_base). A slice repairs the hold of its
+record inputs as if a record arrived 25 ps before its own mean
+arrival, since the top's port registers lie earlier than the slices'
+(run flat_hold_views).
 
 7 Power
 =======
@@ -184,8 +182,10 @@ where it is fed at bump sites every 50 um for each rail, as points on
 the M9 straps under a 16 um pad. From the block's lower-left corner the
 VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps at
 (50 + 50i, 25 + 50j) um. The static drop limit of 3% a rail is shared
-as 1% inside a slice and 2% in the top's grid, planned at 2 mW for
-each SRAM.
+as 1% inside a slice and 2% in the top's grid. The drop is analysed
+with 2 mW added to each SRAM's own Liberty power, about 5.2 mW an SRAM,
+more than the 2 mW that the plan names, so the figures are on the safe
+side.
 
 The figures of the base revision are listed below. Power is that of
 the testbench's steady workload.
@@ -193,21 +193,16 @@ the testbench's steady workload.
 =============================  ======================================  ======================
 Figure                         Value                                   Run
 =============================  ======================================  ======================
-power, one slice               68.4 mW, 41.3 mW of it in the SRAMs     slice_signoff_review
-power, block                   558.8 mW, 547.3 mW in the slices        top_signoff_review
-static drop, slice (1%)        0.92% (6.4 mV)                          slice_signoff_review
-static drop, top (2%)          3.50% VDD, 3.42% VSS, missed            top_signoff_review
-static drop, top's own cells   up to 1.96%                             top_signoff_review
+power, one slice               69.4 mW                                 release_base
+power, block                   566.9 mW                                release_base
+static drop, slice (1%)        0.54% VDD, 0.40% VSS                    release_base
+static drop, top (2%)          1.82% VDD, 1.93% VSS                    release_base
+static drop, sum (3%)          2.36% VDD, 2.33% VSS                    release_base, checks
 =============================  ======================================  ======================
 
-The top's drop was measured with each slice drawing its own run's
-68.4 mW, far above the planned 2 mW an SRAM, and with M8 and M9 straps
-1.6 um wide every 10.8 um for each rail. The grid is being widened to
-straps 2.0 um wide every 5.4 um on both layers. A power and drop run
-alone on such a trial build gave 1.79% on VDD and 1.90% on VSS
-(recorded in top_signoff_review). The widened grid has had no whole
-sign-off run, so its drop, its bump points and the hand-off files
-built from it are open.
+The top's M8 and M9 straps are 2.0 um wide every 5.4 um for each rail,
+and the slice's M5 straps stand every 2.7 um (runs top_grid and
+slice_grid). The derivation is in the specification's power section.
 
 8 Timing models
 ===============
@@ -225,12 +220,14 @@ fast       FF       0.77 V         0 C          hold
 =========  =======  =============  ===========  ======================================
 
 The SRAM ``fakeram_256x64`` has a typical view only. It is used at
-every corner with a 10% derate, and the slice's models keep the part
-of it that a 5% chip derate leaves out (1.10 / 1.05 late,
-0.90 / 0.95 early). The following figures rest on that view and are
+every corner with a 10% derate. The slice's models are written with
+the slice's own derates, 5% on its cells and nets and 10% on the
+SRAMs, so that their setup and hold arcs carry its on-chip variation;
+their delay arcs then take the chip's derate on top, which is
+pessimistic (run flat_hold_views). The following figures rest on that view and are
 estimates: every arc of the slice's and the top's models that passes
-through an SRAM, the slice's setup slack of +30.7 ps and hold slack of
-+8.4 ps (run slice_signoff_review), the SRAM power of 41.3 mW a slice,
+through an SRAM, the slice's setup slack of +16.6 ps and hold slack of
++14.4 ps (run release_base), the SRAM power of about 41 mW a slice,
 and every static drop figure, which follows from that power.
 
 The top's model omits the top's clock-crossing exceptions between
@@ -246,7 +243,9 @@ Every register is a scan register, and each chain holds registers of
 one clock. In shift mode ``scan_en`` is 1 and both clocks run at
 100 MHz. Slice ``s`` uses ``scan_in[4s+3:4s]`` and
 ``scan_out[4s+3:4s]``. The chains are listed below, as traced in the
-final netlists and shifted in simulation (run checks).
+final netlists and shifted in simulation (runs release_base and
+checks). In revision 2 the slice's chains hold 1,671, 1,684, 1,670 and
+1,670 flip-flops (run eco_revision2).
 
 =========================  ============  ===========  =========================
 Chain                      Clock         Length       Count
@@ -263,9 +262,8 @@ Two revisions ship, with the same outline, pins, macros and clock tree.
 The base revision stops writing the ring at a breakpoint. Revision 2
 adds a centered-trigger mode to the ring's write-enable logic: with
 the mode selected, a breakpoint captures the write pointer and writing
-continues to the opposite point of the ring. The base revision ships
-as well because the mode has not been approved for the debug tools.
-The registers that differ are listed below.
+continues to the opposite point of the ring. The registers that
+differ are listed below.
 
 ==============================  ==========================  ===========================
 Register                        Base                        Revision 2
@@ -282,32 +280,33 @@ back, which returns 0 on the base revision. The base revision's ``ID``
 reads ``0x57540104`` with four comparators.
 
 Revision 2 is built as an ECO on the base revision's databases and has
-its own sign-off configuration. Its hand-off files come from the same
-rules (``make handoff REVISION=eco`` with its own build folder and
-configuration names). None of its figures exists yet.
+its own sign-off configuration. The slice's ECO adds or moves 189 cells
+and removes 100, the top's adds 10 and removes 5, and both keep pins,
+pin order, outline and clock tree (run eco_revision2). Its hand-off
+files come from the same rules (``make handoff REVISION=eco``). Its
+whole sign-off runs have not been made, so none of its figures is
+signed off.
 
 11 Sign-off status
 ==================
 
 The status of the base revision is listed below. Revision 2 has not
-been signed off.
+been signed off as a whole (run eco_revision2).
 
 =================================  =====================================  ====================
 Item                               Result                                 Run
 =================================  =====================================  ====================
-slice, whole sign-off              ``SIGNOFF PASS``, 27 checks passed     slice_signoff_review
-top, whole sign-off                28 checks passed, static drop failed   top_signoff_review
-setup, top, slow corner            +12.3 ps                               top_signoff_review
-hold, top, fast corner             +3.6 ps                                top_signoff_review
-setup, flat, slow corner           +22.1 ps                               checks
-hold, flat, fast corner            -0.1 ps, missed                        checks
-skew, flat, slow corner            100.7 ps against 100 ps, missed        checks
-pin order against the DEF          both levels equal                      handoff_base
+slice, whole sign-off              ``SIGNOFF PASS``, 29 checks passed     release_base
+top, whole sign-off                ``SIGNOFF PASS``, 30 checks passed     release_base
+setup, slice / top, slow corner    +16.6 ps / +41.4 ps                    release_base
+hold, slice / top, fast corner     +14.4 ps / +2.7 ps                     release_base
+setup, flat, slow corner           +30.8 ps                               release_base, checks
+hold, flat, fast corner            +2.8 ps                                release_base, checks
+skew, flat, slow / fast corner     71.1 ps / 54.0 ps                      release_base, checks
+pin order against the DEF          both levels equal                      release_base
 =================================  =====================================  ====================
 
-The block is not signed off. The open items stand in
-``signoff/pending``: the top's static drop, and the flat skew and hold
-misses, of which 68.7 ps of the skew lies inside a slice and the hold
-miss is on one record bit (``rec5_data[796]`` into ``u_slice5``). The
-slice's run did not judge the ``rebuilt`` check, which was added after
-it, and the top's views have not been compared with flat timing.
+The base revision is signed off at both levels, with every own check
+passing, from one clean build of commit 9627201. The top's views have
+not been compared with flat timing arc by arc; flat timing of both
+levels passes.

@@ -32,3 +32,5 @@ eco_slice_revision2,final,20.0,0.0,10.0,,,6527,44893
 eco_top_revision2,final,14.6,0.0,3.2,,,4734,29971
 eco_slice_final_base,final,29.6,0.0,12.5,,,6595,
 eco_top_final_base,final,26.9,0.0,-1.7,,,4601,
+release_base,final,41.4,0.0,2.7,0,0,4632,28707
+slice_release_base,final,16.6,0.0,14.4,0,0,6639,46024
