@@ -286,12 +286,27 @@ The ECO keeps the pins. The committed pin orders were then written
 again from the release base, and the check passes at both ECO levels
 (section 1.1).
 
+6.1 Whole run of the ECO slice
+------------------------------
+
+``signoff run signoff/rtu_slice_eco.toml -j 6`` on the release base's
+ECO slice passed 30 checks (DRC, LVS, drop, gate simulation, coverage,
+mutants, frozen, equivalence and the timing checks among them) and
+failed only ``record``:
+
+::
+
+  error run: runs/signoff.csv has no row for rtu_slice_eco: run once with --record, and commit it
+  SIGNOFF FAIL rtu_slice_eco (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+
+A run with ``--record`` and its committed figures are still to come.
+
 7 Open
 ======
 
-* The whole sign-off runs of both ECO configurations, and so the ECO's
-  DRC, LVS, drop, gate-level simulation, coverage and mutants, the
-  top's equivalence and RTL comparisons and the top's scan shift.
+* The ECO slice's figures in ``runs/signoff.csv`` (its whole run failed
+  only ``record``), and the whole sign-off run of the ECO top, with the
+  top's equivalence and RTL comparisons and its scan shift.
 * The own checks on the ECO pair (flat timing, reset, SLVT share,
   channels, utilization).
 * The top's ECO reads the base top's sign-off parasitics, which exist
