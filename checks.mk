@@ -22,7 +22,10 @@ include $(PROJECT_DIR)/tools/checks.mk
 CHECKS_DIR ?= $(PROJECT_DIR)/build/checks
 FLOW_HOME  ?= /opt/orfs/flow
 
-CHECK_RESULTS = $(PROJECT_DIR)/build/flow/$(1)/results
+# The flow runs of the revision under check: build/flow for the base,
+# build/eco/flow for revision 2 (make checks-eco).
+CHECK_FLOW_ROOT ?= $(PROJECT_DIR)/build/flow
+CHECK_RESULTS    = $(CHECK_FLOW_ROOT)/$(1)/results
 
 # The latest database of a level is the newest stage database, so that
 # a later stage left from an earlier run is not taken after a rerun.

@@ -50,23 +50,36 @@ build/flow/rtu_slice/results/3_place.png:
 # Whole rebuild and sign-off
 # ==================================================================
 
-# Every level is built to GDS, the slice first since the top reads its
-# views, and then judged. Each level is made without the settings that
-# this make's own level exports, or the top would take the slice's
-# hooks where it sets none of its own. A failing verdict does not stop the later
-# levels or the own checks; the target fails at the end if any did.
-# Each run records its main figures in runs/signoff.csv; with
-# SIGNOFF_FLAGS empty it compares them with the committed ones instead.
-SIGNOFF_CORES ?= 8
-SIGNOFF_FLAGS ?= --record
+# Both revisions are built to GDS and judged, one sign-off run at a
+# time. The base comes first: the slice, since the top reads its views,
+# then the top. Revision 2 is the ECO on the routed base at both levels,
+# and the top's ECO reads the parasitics of the base top's sign-off run,
+# so it follows that run. The own checks of the base run beside the ECO
+# runs, and those of the ECO pair at the end. Each level is made without
+# the settings that this make's own level exports, or the top would
+# take the slice's hooks where it sets none of its own. A failing step
+# does not stop the later ones; the target fails at the end if any did.
+# The runs apply the release bars and compare their main figures with
+# runs/signoff.csv; SIGNOFF_FLAGS=--record writes them there instead.
+SIGNOFF_CORES  ?= 8
+SIGNOFF_FLAGS  ?= --release
+SIGNOFF_CONFIG  = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/$(1)
 
 .PHONY: signoff
 signoff:
 	$(BLOCK_MAKE) DESIGN=rtu_slice final abstract
 	$(BLOCK_MAKE) DESIGN=wickham_rtu final
-	$(MAKE) --no-print-directory handoff-pins
+	$(MAKE) --no-print-directory handoff-pins REVISION=base
+	@mkdir -p $(SIGNOFF_OUT)
 	status=0; \
-	signoff run signoff/rtu_slice.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/rtu_slice || status=1; \
-	signoff run signoff/wickham_rtu.toml $(SIGNOFF_FLAGS) -j $(SIGNOFF_CORES) --out $(SIGNOFF_OUT)/wickham_rtu || status=1; \
-	$(MAKE) --no-print-directory -k checks || status=1; \
+	$(call SIGNOFF_CONFIG,rtu_slice) || status=1; \
+	$(call SIGNOFF_CONFIG,wickham_rtu) || status=1; \
+	$(MAKE) --no-print-directory -k checks > $(SIGNOFF_OUT)/checks_base.log 2>&1 & base_checks=$$!; \
+	{ $(MAKE) --no-print-directory eco-slice && $(MAKE) --no-print-directory eco-top \
+	  && $(MAKE) --no-print-directory handoff-pins REVISION=eco; } || status=1; \
+	$(call SIGNOFF_CONFIG,rtu_slice_eco) || status=1; \
+	$(call SIGNOFF_CONFIG,wickham_rtu_eco) || status=1; \
+	$(MAKE) --no-print-directory -k checks-eco || status=1; \
+	wait $$base_checks || status=1; \
+	echo "own checks of the base:"; cat $(SIGNOFF_OUT)/checks_base.log; \
 	exit $$status

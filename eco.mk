@@ -8,6 +8,7 @@
 #   make eco-slice       ECO on the routed base slice, then its views
 #   make eco-views       views of the ECO slice alone
 #   make eco-top         ECO on the routed base top, over the ECO slice
+#   make checks-eco      the own checks on the ECO pair
 #
 # The base tree is never patched. Its sources are copied to
 # build/eco/tree, where the patch is applied, and every ECO run reads
@@ -17,6 +18,10 @@
 ECO_DIR     := $(PROJECT_DIR)/build/eco
 ECO_TREE    := $(ECO_DIR)/tree
 ECO_PATCH   := $(PROJECT_DIR)/eco/centered_trigger.patch
+
+# The ECO stages run on four threads, as the recorded runs did, so that
+# a rebuild gives the same databases.
+ECO_CORES   ?= 4
 ECO_SOURCES := rtl model tb designs design.json
 
 # ==================================================================
@@ -59,7 +64,7 @@ eco-tree: $(ECO_TREE)/.patched
 ECO_SLICE_BUILD := $(ECO_DIR)/flow/rtu_slice
 ECO_SLICE_FILES  = $(ECO_TREE)/rtl/rtu_pkg.sv \
                    $(filter-out %/rtu_pkg.sv %/wickham_rtu.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
-ECO_SLICE_MAKE   = $(MAKE) --no-print-directory DESIGN=rtu_slice BUILD_DIR=$(ECO_SLICE_BUILD) \
+ECO_SLICE_MAKE   = $(MAKE) --no-print-directory DESIGN=rtu_slice BUILD_DIR=$(ECO_SLICE_BUILD) NUM_CORES=$(ECO_CORES) \
                    VERILOG_FILES="$(ECO_SLICE_FILES)" ECO_LEVEL=rtu_slice
 
 .PHONY: eco-synth eco-slice eco-views
@@ -83,7 +88,7 @@ eco-views:
 ECO_TOP_BUILD := $(ECO_DIR)/flow/wickham_rtu
 ECO_TOP_FILES  = $(ECO_TREE)/rtl/rtu_pkg.sv \
                  $(filter-out %/rtu_pkg.sv,$(sort $(wildcard $(ECO_TREE)/rtl/*.sv)))
-ECO_TOP_MAKE   = $(MAKE) --no-print-directory DESIGN=wickham_rtu BUILD_DIR=$(ECO_TOP_BUILD) \
+ECO_TOP_MAKE   = $(MAKE) --no-print-directory DESIGN=wickham_rtu BUILD_DIR=$(ECO_TOP_BUILD) NUM_CORES=$(ECO_CORES) \
                  VERILOG_FILES="$(ECO_TOP_FILES)" SKIP_BLOCKS=1 ECO_LEVEL=wickham_rtu
 
 .PHONY: eco-top-synth eco-top
@@ -93,6 +98,27 @@ eco-top-synth: eco-tree
 eco-top: eco-top-synth
 	$(ECO_TOP_MAKE) SLICE_BUILD=$(ECO_SLICE_BUILD) eco-stage
 	$(ECO_TOP_MAKE) SLICE_BUILD=$(ECO_SLICE_BUILD) eco-stage-views
+
+# ==================================================================
+# Own checks of the ECO pair
+# ==================================================================
+
+# The checks of checks.mk on revision 2: both ECO levels' databases and
+# netlists, their sign-off runs' parasitics and drop, and the patched
+# RTL. The ECO keeps the base placement apart from at most 250 cells,
+# so the utilization check reads the base's placed slice.
+ECO_CHECKS_DIR := $(PROJECT_DIR)/build/checks/eco
+ECO_CHECK_SETTINGS = CHECK_FLOW_ROOT=$(ECO_DIR)/flow CHECKS_DIR=$(ECO_CHECKS_DIR) \
+                     RESET_X_RTL=$(ECO_TREE)/rtl \
+                     FLAT_TOP=$(PROJECT_DIR)/build/signoff/wickham_rtu_eco \
+                     FLAT_SLICE=$(PROJECT_DIR)/build/signoff/rtu_slice_eco \
+                     IR_SUM_SLICE=$(PROJECT_DIR)/build/signoff/rtu_slice_eco/report.json \
+                     IR_SUM_TOP=$(PROJECT_DIR)/build/signoff/wickham_rtu_eco/report.json \
+                     UTILIZATION_DB=$(PROJECT_DIR)/build/flow/rtu_slice/results/3_place.odb
+
+.PHONY: checks-eco
+checks-eco: eco-tree
+	$(MAKE) --no-print-directory -k checks $(ECO_CHECK_SETTINGS)
 
 # ==================================================================
 # ECO stage of a level

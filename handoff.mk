@@ -3,8 +3,9 @@
 # Hand-off views of every level for chip integration
 # ------------------------------------------------------------------
 #
-#   make handoff                              base revision from build/
-#   make handoff HANDOFF_BUILD=DIR            from the flow and sign-off runs in DIR
+#   make handoff                              both revisions, base and ECO
+#   make handoff REVISION=base                base revision from build/
+#   make handoff REVISION=base HANDOFF_BUILD=DIR   from the flow and sign-off runs in DIR
 #   make handoff REVISION=eco                 ECO revision from build/eco and its sign-off runs
 #   make handoff REVISION=eco HANDOFF_BUILD=DIR HANDOFF_CONFIG_rtu_slice=NAME ...
 #
@@ -18,7 +19,9 @@
 # Revision
 # ==================================================================
 
-REVISION       ?= base
+# Without REVISION, make handoff writes both revisions, each in a make
+# of its own.
+REVISION       ?=
 HANDOFF_BUILD  ?= build
 
 # The ECO revision's levels are built by make eco-slice and eco-top
@@ -29,8 +32,6 @@ ifeq ($(REVISION),eco)
 HANDOFF_FLOW_ROOT           ?= $(HANDOFF_BUILD)/eco/flow
 HANDOFF_CONFIG_rtu_slice    ?= rtu_slice_eco
 HANDOFF_CONFIG_wickham_rtu  ?= wickham_rtu_eco
-HANDOFF_SIGNOFF_rtu_slice   ?= $(HANDOFF_BUILD)/signoff/eco_slice_final
-HANDOFF_SIGNOFF_wickham_rtu ?= $(HANDOFF_BUILD)/signoff/eco_top_final
 HANDOFF_STAGES              ?=
 endif
 
@@ -140,6 +141,15 @@ endef
 
 .PHONY: handoff handoff-stages handoff-inputs handoff-pins clean-handoff
 
+ifeq ($(REVISION),)
+handoff:
+	$(MAKE) --no-print-directory handoff REVISION=base
+	$(MAKE) --no-print-directory handoff REVISION=eco
+
+handoff-pins:
+	$(MAKE) --no-print-directory handoff-pins REVISION=base
+	$(MAKE) --no-print-directory handoff-pins REVISION=eco
+else
 handoff: handoff-inputs
 	$(MAKE) --no-print-directory $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/MANIFEST)
 	@for level in $(HANDOFF_LEVELS); do \
@@ -162,6 +172,7 @@ handoff-inputs: handoff-stages
 # The pin order alone, which the sign-off runs hold to the committed
 # one, before the runs give the parasitics.
 handoff-pins: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF_DIR)/$(level)/$(level).pins)
+endif
 
 clean-handoff:
 	rm -rf $(HANDOFF_DIR)
