@@ -20,6 +20,30 @@ rtu_slice,setup_slack_ns,0.016646
 rtu_slice,synth_cells,33590
 rtu_slice,timed_endpoints,28652
 rtu_slice,wire_length_um,448498
+rtu_slice_eco,bench_atomic_loop_records_per_cycle,1.003
+rtu_slice_eco,bench_flush_latency_ns,49.2
+rtu_slice_eco,bench_halt_latency_cycles,5
+rtu_slice_eco,bench_output_bytes_per_ns,30.47
+rtu_slice_eco,bench_records_per_cycle,4
+rtu_slice_eco,bench_steady_end_ns,842.7
+rtu_slice_eco,bench_steady_start_ns,247.8
+rtu_slice_eco,bench_store_loop_records_per_cycle,2.007
+rtu_slice_eco,bench_trace_beats_per_ns,0.947
+rtu_slice_eco,cell_area_um2,6651.98
+rtu_slice_eco,core_area_um2,17360.7
+rtu_slice_eco,die_area_um2,18517.8
+rtu_slice_eco,eco_cells_removed,100
+rtu_slice_eco,eco_cells_resized,7
+rtu_slice_eco,eco_cells_touched,189
+rtu_slice_eco,excepted_endpoints,0
+rtu_slice_eco,exceptions,2
+rtu_slice_eco,hold_slack_ns,0.012656
+rtu_slice_eco,period_ns,0.888
+rtu_slice_eco,power_mw,69.4682
+rtu_slice_eco,setup_slack_ns,0.016028
+rtu_slice_eco,synth_cells,33843
+rtu_slice_eco,timed_endpoints,28712
+rtu_slice_eco,wire_length_um,453145
 wickham_rtu,bench_atomic_loop_records_per_cycle,1.003
 wickham_rtu,bench_flush_latency_ns,49.2
 wickham_rtu,bench_halt_latency_cycles,5
@@ -42,3 +66,28 @@ wickham_rtu,setup_slack_ns,0.041444
 wickham_rtu,synth_cells,15883
 wickham_rtu,timed_endpoints,47846
 wickham_rtu,wire_length_um,480622
+wickham_rtu_eco,bench_atomic_loop_records_per_cycle,1.003
+wickham_rtu_eco,bench_flush_latency_ns,49.2
+wickham_rtu_eco,bench_halt_latency_cycles,5
+wickham_rtu_eco,bench_output_bytes_per_ns,30.47
+wickham_rtu_eco,bench_records_per_cycle,4
+wickham_rtu_eco,bench_steady_end_ns,842.7
+wickham_rtu_eco,bench_steady_start_ns,247.8
+wickham_rtu_eco,bench_store_loop_records_per_cycle,2.007
+wickham_rtu_eco,bench_trace_beats_per_ns,0.947
+wickham_rtu_eco,cell_area_um2,4632.81
+wickham_rtu_eco,core_area_um2,178137
+wickham_rtu_eco,die_area_um2,180055
+wickham_rtu_eco,eco_cells_removed,5
+wickham_rtu_eco,eco_cells_resized,0
+wickham_rtu_eco,eco_cells_touched,10
+wickham_rtu_eco,excepted_endpoints,1104
+wickham_rtu_eco,exceptions,12
+wickham_rtu_eco,hold_slack_ns,0.002566
+wickham_rtu_eco,max_delays_ns,0.888
+wickham_rtu_eco,period_ns,0.888
+wickham_rtu_eco,power_mw,567.258
+wickham_rtu_eco,setup_slack_ns,0.040604
+wickham_rtu_eco,synth_cells,15773
+wickham_rtu_eco,timed_endpoints,47846
+wickham_rtu_eco,wire_length_um,480780
