@@ -286,33 +286,97 @@ The ECO keeps the pins. The committed pin orders were then written
 again from the release base, and the check passes at both ECO levels
 (section 1.1).
 
-6.1 Whole run of the ECO slice
-------------------------------
+6.1 Whole runs of revision 2
+----------------------------
 
 ``signoff run signoff/rtu_slice_eco.toml -j 6`` on the release base's
-ECO slice passed 30 checks (DRC, LVS, drop, gate simulation, coverage,
-mutants, frozen, equivalence and the timing checks among them) and
-failed only ``record``:
+ECO slice first passed 30 checks (DRC, LVS, drop, gate simulation,
+coverage, mutants, frozen, equivalence and the timing checks among
+them) and failed only ``record``:
 
 ::
 
   error run: runs/signoff.csv has no row for rtu_slice_eco: run once with --record, and commit it
   SIGNOFF FAIL rtu_slice_eco (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
 
-A run with ``--record`` and its committed figures are still to come.
+Both ECO configurations were then run whole with ``--record``, the top
+first, on the same databases, built at b70ddcd. The commits up to
+f4fc3fa change only the make files and the revision-2 bench, so no
+stage was run again:
+
+::
+
+  signoff run signoff/wickham_rtu_eco.toml --record -j 8 --out build/signoff/wickham_rtu_eco
+  make eco-tree
+  signoff run signoff/rtu_slice_eco.toml --record -j 8 --out build/signoff/rtu_slice_eco
+
+Their figures are committed in ``runs/signoff.csv`` (7f6ce6d). The
+verdicts are listed below.
+
+::
+
+  SIGNOFF FAIL wickham_rtu_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, faults, record
+  SIGNOFF PASS rtu_slice_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The top's ``levels`` check read the ECO slice's report of the run
+above, which had failed on ``record``
+(``fail rtu_slice: build/signoff/rtu_slice_eco/report.json says FAIL``);
+the slice's own run passed 23 minutes later. Every other check of the
+top passed, among them DRC, LVS, drop, gate simulation, equivalence,
+RTL, frozen and goals. The top ran 99 minutes (its timing audit of
+both modes at the slow corner), the slice 23. A release may not record
+its figures (``signoff run --release --record`` stops with "CI and
+releases compare figures with the record; write it in a run of your
+own"), so these runs precede the release run.
+
+=============================  ==========  ==========
+Figure                         ECO slice   ECO top
+=============================  ==========  ==========
+setup slack, slow (ps)         +16.0       +40.6
+hold slack, fast (ps)          +12.7       +2.6
+static drop VDD / VSS          0.54% /     1.82% /
+                               0.40%       1.93%
+power (mW)                     69.5        567.3
+placed cells                   46,112      28,712 own
+mutants caught                 27 of 30    29 of 30
+lines / branches covered       99.9% /     99.7% /
+                               98.2%       98.5%
+cells added + moved            189         10
+cells resized / removed        7 / 100     0 / 5
+=============================  ==========  ==========
+
+6.2 Mutants of revision 2
+-------------------------
+
+The slice's draw leaves mutants 2, 14 and 24, the changes of the base's
+mutants of the same numbers in modules that the patch does not touch
+(tb/README.rst, section 6). The top's draw left 22, 108 and 110. Run
+with the configuration's extra bench left out, as at a release
+(``signoff run`` of a scratch copy without ``[[extra_bench]]``,
+``--only coverage,mutants``), coverage and mutants passed with the same
+three survivors, so the extra bench decides none of them. Mutant 110
+clears ``enter_hold`` of slice 1 in every cycle. The bench's
+table_enter case had run on slice 6 alone. It now runs on all eight
+slices side by side (17b0fc1), and the sign-off bench rebuilt with it
+fails on mutant 110 and passes on the unmutated netlist:
+
+::
+
+  BENCH FAIL: [9642792] center table_enter: slice 1 block 17 header gives sync valid 0 offset 0, the side table holds 1 at 14
+
+The top's whole run of section 6.1 used the bench before this change;
+the slice's used the new one.
 
 7 Open
 ======
 
-* The ECO slice's figures in ``runs/signoff.csv`` (its whole run failed
-  only ``record``), and the whole sign-off run of the ECO top, with the
-  top's equivalence and RTL comparisons and its scan shift.
-* The own checks on the ECO pair (flat timing, reset, SLVT share,
-  channels, utilization).
-* The top's ECO reads the base top's sign-off parasitics, which exist
-  only once the base top's run has extracted them. These runs named
-  the file on the command line.
+* The release run of section 8, which rebuilds and judges both
+  revisions with the release bars and compares their figures with
+  these records.
 * The router leaves 327 spacing markers on the M8 and M9 supply straps
   of the top, as it does on the base top, where DRC passes.
 * The second random seed of the top's bench runs only in coverage and
-  mutants, which count extra benches, and not in the bench check.
+  mutants, which count extra benches, and not in the bench check; at a
+  release it counts for neither.
+* Mutant 22 of the top and mutant 24 of the slice rest on arguments
+  by hand (tb/README.rst, section 6).
