@@ -19,15 +19,19 @@ each). It uses M1 to M7 for signals. M8 and M9 carry its power grid
 and supply pins.
 
 Each figure below names the run that gave it. The runs are recorded in
-runs/. The base revision's layouts were built from commit 9627201 in
-its release run (run release_base), which signed off both levels.
+runs/. Release 1.0 is commit 7f6ce6d: its release run (run release_1_0)
+built both revisions at both levels from a clean checkout, signed off
+all four with the release bars and wrote the hand-off files. The base
+revision's figures equal those of its first release run, from commit
+9627201 (run release_base), on which the sections below draw.
 
 2 Hand-off files
 ================
 
-``make handoff`` writes the files of every level to
-``build/handoff/REVISION/LEVEL`` (``REVISION`` is ``base`` unless
-given). They are copied from the level's flow and sign-off runs, or
+``make handoff`` writes the files of every level of both revisions to
+``build/handoff/REVISION/LEVEL``, with ``REVISION`` ``base`` or ``eco``
+(``make handoff REVISION=eco`` writes one). They are copied from the
+level's flow and sign-off runs, or
 written from them, and none is committed. Each folder has a
 ``MANIFEST`` that lists every file with its size, sha256, the run that
 made it (a flow stage log or a sign-off run folder) and the commit of
@@ -280,33 +284,43 @@ back, which returns 0 on the base revision. The base revision's ``ID``
 reads ``0x57540104`` with four comparators.
 
 Revision 2 is built as an ECO on the base revision's databases and has
-its own sign-off configuration. The slice's ECO adds or moves 189 cells
-and removes 100, the top's adds 10 and removes 5, and both keep pins,
-pin order, outline and clock tree (run eco_revision2). Its hand-off
-files come from the same rules (``make handoff REVISION=eco``). Its
-whole sign-off runs have not been made, so none of its figures is
-signed off.
+its own sign-off configurations. The slice's ECO adds 188 cells, moves
+1, resizes 7 and removes 100, the top's adds 10 and removes 5, and both
+keep pins, pin order, outline and clock tree (runs eco_revision2 and
+release_1_0). Its hand-off files come from the same rules, from its own
+flow and sign-off runs, in ``build/handoff/eco``. Its timing models,
+clocks, ports, supplies and scan ports are those of the base; its
+figures differ from the base's by the amounts in section 11.
 
 11 Sign-off status
 ==================
 
-The status of the base revision is listed below. Revision 2 has not
-been signed off as a whole (run eco_revision2).
+Both revisions are signed off at both levels in release 1.0 (run
+release_1_0): each of the four whole sign-off runs ends ``SIGNOFF
+PASS`` with the release bars and its figures within 2% of the record,
+and the own checks of both revisions pass. Their figures are listed
+below.
 
-=================================  =====================================  ====================
-Item                               Result                                 Run
-=================================  =====================================  ====================
-slice, whole sign-off              ``SIGNOFF PASS``, 29 checks passed     release_base
-top, whole sign-off                ``SIGNOFF PASS``, 30 checks passed     release_base
-setup, slice / top, slow corner    +16.6 ps / +41.4 ps                    release_base
-hold, slice / top, fast corner     +14.4 ps / +2.7 ps                     release_base
-setup, flat, slow corner           +30.8 ps                               release_base, checks
-hold, flat, fast corner            +2.8 ps                                release_base, checks
-skew, flat, slow / fast corner     71.1 ps / 54.0 ps                      release_base, checks
-pin order against the DEF          both levels equal                      release_base
-=================================  =====================================  ====================
+=================================  ======================  ======================  =====================
+Item                               Base                    Revision 2              Run
+=================================  ======================  ======================  =====================
+slice, whole sign-off              ``SIGNOFF PASS``        ``SIGNOFF PASS``        release_1_0
+top, whole sign-off                ``SIGNOFF PASS``        ``SIGNOFF PASS``        release_1_0
+setup, slice / top, slow corner    +16.6 / +41.4 ps        +16.0 / +40.6 ps        release_1_0
+hold, slice / top, fast corner     +14.4 / +2.7 ps         +12.7 / +2.6 ps         release_1_0
+setup, flat, slow corner           +30.8 ps                +25.6 ps                release_1_0, checks
+hold, flat, fast corner            +2.8 ps                 +2.7 ps                 release_1_0, checks
+insertion, flat, slow / fast       489.9 / 340.9 ps        490.6 / 341.4 ps        release_1_0, checks
+skew, flat, slow / fast            71.1 / 54.0 ps          71.8 / 54.5 ps          release_1_0, checks
+latency in the slice, mean         196.7 ps                197.0 ps                release_1_0
+static drop, summed per rail       2.36% VDD, 2.33% VSS    2.36% VDD, 2.33% VSS    release_1_0, checks
+power, block                       566.9 mW                567.3 mW                release_1_0
+slice scan chains                  1,670 each (32)         1,671, 1,684, 1,670,    release_1_0, checks
+                                                           1,670 in each slice
+pin order against the DEF          both levels equal       both levels equal       release_1_0
+=================================  ======================  ======================  =====================
 
-The base revision is signed off at both levels, with every own check
-passing, from one clean build of commit 9627201. The top's views have
-not been compared with flat timing arc by arc; flat timing of both
-levels passes.
+Not signed off by these runs: the top's views have not been compared
+with flat timing arc by arc (flat timing of both levels passes), every
+figure through an SRAM rests on its typical-only view (section 8), and
+the chip's own timing, drop and antenna checks around the block.

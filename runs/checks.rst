@@ -68,7 +68,9 @@ on every core, whose halts flush lines into bursts, then a resume.
 The checks ran in the release run (release_base), on the final
 databases and netlists of both levels built from commit 9627201, and
 flat timing and the drop sum on the netlists, parasitics and reports
-of its two sign-off runs. The figures are listed below.
+of its two sign-off runs. The release run of release 1.0 (commit
+7f6ce6d, release_1_0) ran them again on the same databases and gave
+the same figures. The figures are listed below.
 
 ===========================  =========================================  ======
 Check                        Figure                                     Result
@@ -108,6 +110,41 @@ Some lines from the logs follow.
    flat_func_FF_hold_ps 2.8
    ir_sum_VDD_pct 2.36 (slice 0.54, top 1.82, limit 3)
    ir_sum_VSS_pct 2.33 (slice 0.40, top 1.93, limit 3)
+
+2.1 Revision 2
+--------------
+
+``make checks-eco`` runs the same checks on revision 2: the ECO
+databases and netlists of both levels in ``build/eco/flow``, the
+patched RTL for the reset check, and the netlists, parasitics and
+reports of the two ECO sign-off runs for flat timing and the drop sum.
+The ECO keeps the base placement apart from the cells that it adds or
+moves, so the utilization check reads the base's placed slice. The
+release run of commit 7f6ce6d (release_1_0) ran both ``make checks`` and
+``make checks-eco``, and the figures of revision 2 are listed below.
+
+===========================  =========================================  ======
+Check                        Figure                                     Result
+===========================  =========================================  ======
+scan-shift, slice            4 chains of 1,671, 1,684, 1,670 and 1,670  pass
+                             flip-flops (6,695), each pattern arrived
+                             after its length
+scan-shift, top              2 chains, 7,251 flip-flops                 pass
+reset-x                      0 unknown samples in 480 cycles, 10 of 10  pass
+                             responses, 8 of 8 halts, 24 trace beats
+slvt-share, slice            7.4% (3,411 of 46,112 cells)               pass
+slvt-share, top              5.7% (1,641 of 28,712 cells)               pass
+channels                     2.16 um in both rows                       pass
+utilization, slice placed    51.0%, the base's placed slice             pass
+flat timing, slow corner     setup +25.6 ps, hold +16.9 ps, insertion   pass
+                             490.6 ps, skew 71.8 ps
+flat timing, fast corner     setup +209.3 ps, hold +2.7 ps, insertion   pass
+                             341.4 ps, skew 54.5 ps
+flat timing, shift mode      setup +177.2 ps (slow), hold +2.7 ps       pass
+                             (fast)
+drop summed per rail         VDD 2.36% (0.54 + 1.82), VSS 2.33%         pass
+                             (0.40 + 1.93), limit 3%
+===========================  =========================================  ======
 
 3 Findings
 ==========

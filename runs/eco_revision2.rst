@@ -370,9 +370,11 @@ the slice's used the new one.
 7 Open
 ======
 
-* The release run of section 8, which rebuilds and judges both
-  revisions with the release bars and compares their figures with
-  these records.
+The release run of commit 7f6ce6d rebuilt revision 2 bit for bit and
+signed off both of its levels with the release bars, its figures
+matching these records (runs/release_1_0.rst). What stays open is
+listed below.
+
 * The router leaves 327 spacing markers on the M8 and M9 supply straps
   of the top, as it does on the base top, where DRC passes.
 * The second random seed of the top's bench runs only in coverage and

@@ -34,3 +34,7 @@ eco_slice_final_base,final,29.6,0.0,12.5,,,6595,
 eco_top_final_base,final,26.9,0.0,-1.7,,,4601,
 release_base,final,41.4,0.0,2.7,0,0,4632,28707
 slice_release_base,final,16.6,0.0,14.4,0,0,6639,46024
+release_1_0_slice,final,16.6,0.0,14.4,0,0,6639,46024
+release_1_0_top,final,41.4,0.0,2.7,0,0,4632,28707
+release_1_0_eco_slice,final,16.0,0.0,12.7,0,0,6652,46112
+release_1_0_eco_top,final,40.6,0.0,2.6,0,0,4633,28712
