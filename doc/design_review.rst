@@ -265,3 +265,89 @@ The following cases were worked and found to have one outcome each.
   and the start waits for an empty window.
 - Revisions: ``ID[15:8]`` reads 1 or 2, and ``CTRL`` bit 4 reads back
   only in revision 2.
+
+6 SRAM clock gates (release 1.1)
+================================
+
+The clock gate in front of each ring SRAM (specification, sections
+13.1 and 16) was specified before its RTL and flow scripts were
+committed. Two readers who had no part in the change reviewed that text
+with only the specification and the requirements, and worked the
+library's tables for the cells involved. Both earlier findings on the
+plan of this change are answered as the following table shows.
+
+====  =========================================  ==============================================  ==========================================
+Id    Failing case                               Answer in the specification                     Test or run
+====  =========================================  ==============================================  ==========================================
+P1    ICGx1 into the SRAM's 25 fF clock pin      each gate drives a BUFx12f leaf buffer beside   clock slew at the SRAM pins in the slice's
+      rises in about 187 ps at typical and 290   the clock pin; both edges stay under 60 ps at   sign-off (``clocks``, ``electrical``)
+      ps at SS, against 60 ps at clock pins and  SS with the gate beside the buffer
+      the SRAM's 227 ps limit
+P2    a gate in series below the feed makes      the gate is fed one level higher, in place of   SRAM clock arrival against its launching
+      every SRAM clock 17 ps (FF) to 34 ps (SS)  a feed buffer, so gate and leaf buffer stand    registers at both corners before hold
+      late, against slice hold +14.4 ps and      where a register has feed and leaf              repair (cts stage); slice and flat hold
+      flat hold +2.8 ps                                                                          at the fast corner
+====  =========================================  ==============================================  ==========================================
+
+The findings on the change itself are listed below. The fixes are in
+the specification as it now stands.
+
+====  =========================================  ========  ==============================================  ==========================================
+Id    Failing case                               Severity  Fix                                             Test or run
+====  =========================================  ========  ==============================================  ==========================================
+G1    the gates join a balanced net after the    medium    each SRAM's arrival is compared with the mean   cts stage of the slice flow (FLW-0169 to
+      tree is built, adding about 4.3 fF a                 of its 87 launching registers at both corners   FLW-0173); slack of the SRAM inputs and
+      pair, and the only report, against the               before hold repair, and the flow stops          read data in the slice's sign-off
+      slice mean, has no limit, while the mean             outside a window of 20 ps
+      can lie about 17 ps from the registers
+      that drive an SRAM
+G2    the rule for the gate's source net does    medium    the source is taken from ungated branches       cts stage of the slice flow (FLW-0174)
+      not exclude a branch below a lane clock              only, and the flow stops if a gate's clock
+      gate; an SRAM fed there loses its edge               path holds another gate
+      while that gate is closed (padded flush
+      lines after a halt are not written)
+G3    the 3.16 mW an SRAM of release 1.0 is      medium    the estimate states the input-pin term and      power of the workload per SRAM
+      clock and leakage alone; the SRAM inputs             its size (up to about 3 mW a slice), and the    (``power/instances.tsv``) in the slice's
+      at the workload's write rate could add up            margin is judged on the measured breakdown      sign-off of both releases
+      to about 3 mW a slice, more than the 1 mW
+      left to the goal
+G4    the text said that the gate's latch holds  medium    corrected: transparent while low, holding       equivalence of the netlist with the RTL;
+      the enable while its clock is low; a                 from the rising edge, so the enable is          the wrapper's own check in every bench
+      model written from it clocks the SRAM                sampled at the gate's rising edge               run
+      inside the launch cycle
+G5    a gate whose enable (or test pin) is held  medium    ``rtu_sram`` checks in simulation that its      ``tests/cases/sram_gate_open.patch`` makes
+      at 1 changes no output, so a mutant of it            SRAM's clock rises in exactly the cycles of     the bench fail; power goals of both levels
+      survives every functional test, yet one              its access; the power goals fail with one
+      ungated SRAM costs 1.35 to 1.87 mW                   SRAM ungated
+G6    the enable's clock reference was given as  low       corrected to a feed and a leaf buffer, 55 to    clock-gating checks of the eight gates in
+      one tree level, 40 to 60 ps early                    68 ps at SS and 34 to 40 ps at FF               the slice's sign-off at both corners
+G7    the ``beat_abort`` row said that no gate   low       corrected: the cut read opens no gate, a        the wrapper's own check in every bench
+      opens; a write to the same half in that              write to that half opens it for the write       run
+      cycle does open it
+G8    a circular trace started while a burst     medium    stated in section 5.6: a start cuts the burst   the ring's assertion against a read and a
+      reads half A: no rule in the text cut the            in progress with pad lines, which the drain     write of one half in one cycle, in every
+      burst, so the writer at line 0 would meet            already does (``half_drop`` on every start      bench run; no bench run was shown to start
+      its reads                                            but a stream one after a stream one)            a trace within a burst, and the bench is
+                                                                                                           locked at this release (open)
+G9    a stream trace restarted while the other   low       section 5.6 states the drop                     ``test=fifo`` (slice 4 closes half B by a
+      half is still ready: section 5.6 said                                                                disable, the next trace enters it while
+      nothing is dropped, section 5.4 drops the                                                            its short block is still ready, and the
+      ready blocks                                                                                         headers must count the lines lost)
+G10   section 14 gave a slice 68.4 mW and        low       both figures named with their runs, and the     none (document)
+      section 16 69.4 mW, and SRAM figures were            SRAM figures marked as estimates
+      not marked as estimates
+G11   the slice budgets of section 15 were not   low       the 2 ps of rounding stated                     none (document)
+      the sums of their parts (483 and 488 ps
+      against 485 and 490 ps)
+====  =========================================  ========  ==============================================  ==========================================
+
+The following cases were worked and found to have one outcome each:
+a trace reset alone, in mid-write and mid-burst, and a fabric reset
+alone; the first cycle after each reset, which makes no access; trace
+start without a burst, stop and flush, the revision-2 capture, the
+half boundary and the pending close; scan shift, in which every gate is
+open, and capture; the enable's setup at SS (about 625 ps left) and
+its hold at FF (over 70 ps); SRAM input setup and read-data setup with
+a late SRAM clock (over 500 ps left); and the power of the gates and
+leaf buffers themselves (under 0.1 mW a slice). Wire RC, the placed
+tree and the workload's activity were not examined by the readers.

@@ -72,7 +72,8 @@ holds registers of one clock only, so no lockup latch is needed. A slice
 has four chains, and the top has two (``scan_in[32]`` on ``clk_trace``,
 ``scan_in[33]`` on ``clk_fabric``). Slice ``s`` uses ``scan_in[4s+3:4s]``
 and ``scan_out[4s+3:4s]``. Clock gates (``rtu_clock_gate``) are forced
-open by ``scan_en``. No chain ends on the first stage of a synchronizer.
+open by ``scan_en``, the ring SRAMs' gates included (13.1). No chain ends
+on the first stage of a synchronizer.
 
 In revision 2 the 15 registers of the centered-trigger mode (5.10) join
 the slice's existing clock leaves and, each, the chain of the nearest
@@ -304,7 +305,8 @@ S4 forms the window ``residue | chunk << 8r``. When a line is due, bytes
 residue. Unused bytes are zero, so padding needs no separate step. S5
 writes the line register to the four SRAMs of the half that the line
 pointer selects, at the line's address. One line is written a cycle at
-most.
+most. Each SRAM is clocked only in the cycles in which it is written or
+read (13.1).
 
 5.4 Trace modes
 ---------------
@@ -394,9 +396,13 @@ A write of ``CTRL.enable`` from 0 to 1 starts the trace. Both bases
 become 0, a timestamp becomes pending, and the first chunk carries a sync
 packet. A stream trace that follows a stream trace goes on at the
 writer's next line, which is line 0 of a half because its last flush
-closed the half, and drops nothing. Any other start (circular mode, or
-after a circular trace) restarts the ring at line 0, and every block not
-yet drained is dropped and counted as lost. After a reset the writer's
+closed the half. It drops nothing unless that half is still ready, whose
+blocks are then dropped as section 5.4 states when the first block is
+entered. Any other start (circular mode, or after a circular trace)
+restarts the ring at line 0, and every block not yet drained is dropped
+and counted as lost. A burst in progress is then cut, and its remaining
+lines go out as pad lines as in section 5.4, so the ring never reads a
+half in the cycle in which it writes it. After a reset the writer's
 next line is line 0.
 
 5.7 Drain
@@ -998,12 +1004,10 @@ slice and the rest in the top's trunk and tree, which delivers the slice
 pins early by the slices' own insertion delay, so that flat skew stays
 under 100 ps. The tree builder is given 40 ps of skew in the slice and
 40 ps in the top. A clock-tree trial on the placed slice gave 179 to 198 ps
-of insertion delay and 18.7 ps of skew (run slice_cts_trial). The SRAMs
-leave the clock net while the tree is built and each then gets a leaf
-buffer of its own beside its clock pin, fed one level above the leaves,
-so that an SRAM is clocked with the registers and loads no branch of
-the tree (run slice_clock_sram). The routed slice's tree is then 174 to
-209 ps deep at the slow corner. Flat timing across both levels reads
+of insertion delay and 18.7 ps of skew (run slice_cts_trial). The SRAMs'
+clock gates leave the clock net while the tree is built and are then
+joined to it as section 13.1 states. The routed slice's tree was 174 to
+209 ps deep at the slow corner in release 1.0. Flat timing across both levels reads
 489.9 ps of insertion delay and 65.8 ps of skew at the slow corner, and
 51.2 ps at the fast corner (run flat_hold_views). The earliest register
 is one of the top's own and the latest a slice's lane register behind
@@ -1017,6 +1021,107 @@ which gave the slice a tree of 188 to 213 ps against 221 to 246 ps in
 LVT (run slice_clock_tree). Logic may use LVT, RVT and SLVT, and SLVT is
 held under 35% of the cells.
 
+13.1 SRAM clock gates
+---------------------
+
+Each ring SRAM is clocked through a clock gate of its own
+(``rtu_clock_gate`` in the SRAM wrapper ``rtu_sram``), because the
+SRAM's view charges 1.345 pJ on every edge of its clock pin, whether
+the SRAM is accessed or not. The gate's enable is the SRAM's access in
+that cycle, a write or a read of its half, which is also its chip
+enable:
+
+==========  =====================================================================
+SRAM        Access (gate enable and ``ce_in``)
+==========  =====================================================================
+half A      ``write_valid & ~write_line[8]  |  read_en & ~read_line[8]``
+half B      ``write_valid &  write_line[8]  |  read_en &  read_line[8]``
+==========  =====================================================================
+
+``write_valid`` and ``write_line`` are registers of the write-enable
+logic (S5). ``read_en`` is the drain's ``beat_line`` qualified by its
+abort terms, and ``read_line`` its ``beat_address``, all registers.
+Every term is launched on ``clk_trace`` in the cycle before the SRAM's
+edge. The gate's latch is transparent while its clock is low and holds
+from the rising edge, so the enable is sampled at the rising edge of
+the gate's own clock pin and must be set up there. That pin stands
+where a register's feed buffer stands (below), so it sees the clock
+earlier than the registers by a feed and a leaf buffer, about 55 to 68
+ps at SS and 34 to 40 ps at FF by the library tables. The enable's
+setup loses that much of the 888 ps period, and its hold gains it.
+
+The SRAM sees a rising edge exactly in the cycles in which its chip
+enable is high, so every write and read takes place as before. In the
+other cycles it sees no edge, and its read port holds the last word
+read, where an ungated clock made it unknown. The drain takes the read
+port only in the cycle after its own read (``out_read``), so no
+register or port sees the difference. For the same reason a gate whose
+enable is stuck at 1 changes no output, only the power. ``rtu_sram``
+therefore checks in simulation that its SRAM's clock rises in exactly
+the cycles in which its chip enable is high, and the power goals of
+section 16 fail when a single SRAM is left ungated.
+
+The cases around resets and trace control are as follows.
+
+==========================================  ==================================================
+Case                                        What the SRAM sees
+==========================================  ==================================================
+``rst_n`` low                               ``write_valid`` and ``beat_line`` are reset, so
+                                            the enable is 0 from the first reset edge and the
+                                            SRAM gets no edge; an unknown enable before reset
+                                            has acted reaches no register
+first cycle after reset                     no access, since both registers leave reset at 0;
+                                            the first edge comes with the first line written
+                                            after a trace start or a read of a burst
+trace start                                 no change: the first line of the trace is written
+                                            through the same enable
+stop and flush                              the padded lines and the line with ``line_stop``
+                                            are written through the same enable; after a
+                                            stop, writing ends and the gates of the half
+                                            close unless the drain reads it
+drain read cut by a write (``beat_abort``)  ``read_en`` is 0 in that cycle, so the read
+                                            opens no gate; a write to that half in the
+                                            same cycle opens its gate for the write
+both halves in one cycle                    a write of one half and a read of the other open
+                                            the gates of both; one half is never written
+                                            and read in one cycle (the ring's assertion)
+==========================================  ==================================================
+
+The gate's test pin is ``scan_en``. In shift the gate is open, so every
+SRAM is clocked at each shift edge as before, with its chip enable taken
+from the registers being shifted; the SRAMs' contents are not defined
+after a shift. At capture (``scan_en`` 0) the gate follows the access,
+as in functional mode.
+
+A clock gate cannot drive an SRAM's 25 fF clock pin: an ICGx1 into it
+rises in about 187 ps at typical and 290 ps at SS, against 60 ps at
+clock pins and the SRAM's own limit of 227 ps. Each gate therefore
+drives a leaf buffer (``BUFx12f``, SLVT) beside its SRAM's clock pin.
+A gate in series below the net that feeds the register leaves would add
+17 ps (FF) to 34 ps (SS) to every SRAM clock, against the slice's 14.4
+ps of hold slack in release 1.0. The gate therefore takes the place of
+a feed buffer: it is fed from the net one level above the leaves'
+feed, nearest the SRAM's clock pin, so that gate and leaf buffer stand
+where a register has feed and leaf. The source is taken only from
+branches that pass no other clock gate on their way up to ``clk_trace``
+(the lane registers' branches do), and the flow stops if a gate's
+clock path holds another gate. Gate and leaf buffer are placed by
+query beside the clock pin. The gates leave the clock net while the
+tree is built, so that the tree builder neither gives them a branch of
+their own nor loads a branch with them, and are joined once it stands.
+Two gate pins (about 2.1 fF each at SS) then load a balanced net, where
+release 1.0 put two leaf buffers on the feed net below it. A pair of
+SRAMs hung on a feed net directly had slowed that feed and every leaf
+behind it by up to 58 ps (run slice_clock_sram).
+
+Before hold repair the flow prints each SRAM's clock arrival at both
+corners against the mean arrival at the registers that launch into its
+input pins (87 for each SRAM), and stops when one lies more than 20 ps
+from that mean. The 20 ps is half the tree's skew bound, so an SRAM
+stays within the spread of the registers around it. The hold of the
+SRAM inputs and the setup of the read data are then signed off at both
+corners with extracted parasitics.
+
 14 Power grid
 =============
 
@@ -1029,10 +1134,12 @@ corner, the VDD bumps stand at (25 + 50i, 25 + 50j) um and the VSS bumps
 at (50 + 50i, 25 + 50j) um, 72 and 66 of them. The static drop limit of
 3% per rail is shared as 1% inside a slice and 2% in the top grid.
 
-The drop is analysed at the workload's power, with 2 mW added to each
-SRAM's own Liberty power. That gives about 5.2 mW an SRAM and 41.3 mW of
-a slice's 68.4 mW, against the 2 mW an SRAM that the plan named, so the
-drop figures are on the safe side (run top_signoff_review).
+The drop is analysed at the workload's power (section 16), with 2 mW
+added to each SRAM's own Liberty power. In the run top_signoff_review
+that gave about 5.2 mW an SRAM and 41.3 mW of a slice's 68.4 mW (69.4
+mW in the release 1.0 run), against the 2 mW an SRAM that the plan
+named, so the drop figures are on the safe side. The SRAM clock gates (13.1) lower the current, so
+the grid is not changed for them.
 
 The M8 and M9 straps are sized from the current that they carry. The
 eight slices and the top draw 0.56 W, 0.80 A at 0.7 V, so a VDD bump
@@ -1066,17 +1173,17 @@ The external budgets count from the mean clock arrival at the port
 registers. A slice's budgets are split from them, with the top's port
 buffer and wire charged to the top, as the following table shows.
 
-==========================  =============  ===============================================
+==========================  =============  ==============================================================
 Ports                       Top            Slice
-==========================  =============  ===============================================
-records in                  445 ps         485 ps (445, outside driver 4, band buffer 34)
-halts out                   445 ps         490 ps (445, band buffer and wire 43)
+==========================  =============  ==============================================================
+records in                  445 ps         485 ps (445, outside driver 4, band buffer 34, rounded up)
+halts out                   445 ps         490 ps (445, band buffer and wire 43, rounded up)
 configuration in and out    355 ps
 trace output, trace_ready   450 ps
 slice to spine, each way                   444 ps (registered at both ends, split evenly)
 scan, functional mode                      655 ps (355 and up to 450 um of buffered wire)
 any port, shift mode        4.0 ns         5.0 ns
-==========================  =============  ===============================================
+==========================  =============  ==============================================================
 
 The top's port registers, from whose mean arrival the records are
 launched, lie earlier than the slices' registers, most of all the lane
@@ -1086,3 +1193,42 @@ arrival, on the branches into the lane registers, where the delay
 costs no setup (run flat_hold_views). The slice views are written with
 the slice's derates, so that their setup and hold arcs carry its own
 on-chip variation.
+
+16 Power
+========
+
+Power is taken over the steady part of the sustained workload
+(``test=workload``), without its drain, from the activity of slice 0
+for a slice and of the whole block for the top. The goals are 57.5 mW
+for a slice and 472 mW for the block, in both revisions.
+
+In release 1.0 the workload drew 69.4 mW a slice and 566.9 mW in all,
+eight slices and 11.5 mW of the top's own cells. The eight SRAMs drew
+41.3 mW of a slice's 69.4 mW, each 3.16 mW of its own view's power plus
+the 2 mW a macro that the analysis adds. These figures, like every
+power figure through an SRAM, are estimates, since the SRAM's view is
+typical only. Of the 3.16 mW, the clock pin
+takes 1.345 pJ at each rise and each fall, 3.03 mW at 888 ps, with or
+without an access. In the workload an SRAM of half A is accessed in
+55.5% of the cycles and one of half B in 38.2%. Clocked only when
+accessed (13.1), each SRAM of half A saves 3.03 x 0.445 = 1.35 mW and
+each of half B 3.03 x 0.618 = 1.87 mW, 12.9 mW a slice. The expected
+power is then as the following table shows. The gates' own clock pins,
+eight ICGx1 on every edge, and the leaf buffers, which now switch only
+with their SRAM, are left out of the estimate (under 0.1 mW a slice).
+The 3.16 mW holds no power of the SRAM's input pins, which its view
+charges 0.013 pJ a transition and gating does not change. Should the
+measured run annotate them, they add up to about 3 mW a slice at the
+workload's write rate, more than the 1 mW left to the goal, so the
+margin is judged on the measured breakdown of each SRAM.
+
+==========================  ================  ==============  ==============
+Level                       Release 1.0       Expected        Goal
+==========================  ================  ==============  ==============
+slice                       69.4 mW           about 56.5 mW   57.5 mW
+block (eight slices, top)   566.9 mW          about 463.5 mW  472 mW
+==========================  ================  ==============  ==============
+
+Every SRAM must be gated to meet the goals, since one ungated SRAM costs
+1.35 to 1.87 mW. The measured figures are given in the README with the
+runs that made them.
