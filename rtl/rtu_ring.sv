@@ -85,6 +85,7 @@ module rtu_ring
   for (genvar k = 0; k < 4; k++) begin : g_pair
     rtu_sram u_sram_a (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_en      (write_valid & ~write_line[8]),
       .write_address (write_line[7:0]),
       .write_data    (write_data[64*k +: 64]),
@@ -95,6 +96,7 @@ module rtu_ring
 
     rtu_sram u_sram_b (
       .clk           (clk),
+      .scan_en       (scan_en),
       .write_en      (write_valid & write_line[8]),
       .write_address (write_line[7:0]),
       .write_data    (write_data[64*k +: 64]),
