@@ -105,8 +105,11 @@ CTS_BUFFERS = $(foreach size,4 6f 8 12f 16f 24,BUFx$(size)_ASAP7_75t_SL)
 export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -max_skew 40 \
                   -buf_list {$(CTS_BUFFERS)} -root_buf BUFx24_ASAP7_75t_SL
 
-# each SRAM's own leaf buffer (cts.tcl)
+# each SRAM's own leaf buffer behind its clock gate, and the report of
+# their clock arrival before hold repair (cts.tcl)
 export CTS_SRAM_BUFFER = BUFx12f_ASAP7_75t_SL
+export CTS_SRAM_REPORT = $(PROJECT_DIR)/scripts/sram_clock_arrival.tcl
+export CTS_SRAM_WINDOW = 20
 
 # ==================================================================
 # Routing

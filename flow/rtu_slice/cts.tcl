@@ -68,21 +68,37 @@ if {[llength $free] == 0} {
   utl::error FLW 162 "the register tree has no ungated leaf"
 }
 
-# Each SRAM gets a clock buffer of its own beside its clock pin, fed
-# from the net that feeds the leaf nearest the pin, one level above the
-# leaves. The buffer is a leaf like the others, so the SRAM is clocked
-# with the registers and its 50 ps of hold on every input is met
-# without buffers on the write data. Hung on that net directly, a pair
-# of SRAMs (25 fF each) slowed the feed and every leaf behind it by up
-# to 58 ps (run slice_clock_sram).
-set feeds {}
+# Each SRAM's clock gate stands one level above the leaves, where a
+# register's way down has a feed buffer, and drives a leaf buffer of
+# its own beside the clock pin. Gate and leaf buffer thus take the
+# place of feed and leaf, so the SRAM is clocked with the registers
+# and its 50 ps of hold on every input is met without buffers on the
+# write data. A gate in series below the feed would make every SRAM
+# clock 17 to 34 ps late. A gate cannot drive the 25 fF pin itself
+# within the clock slew. Hung on a feed net directly, a pair of SRAMs
+# slowed the feed and every leaf behind it by up to 58 ps (run
+# slice_clock_sram).
+set uppers {}
 foreach leaf $free {
   foreach iterm [$leaf getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" &&
-        [[$iterm getNet] getSigType] ni {POWER GROUND}} {
-      lappend feeds $leaf [$iterm getNet]
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" ||
+        [[$iterm getNet] getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set feed [driver_of [$iterm getNet]]
+    if {$feed eq "NULL"} {
+      continue
+    }
+    foreach feed_iterm [$feed getITerms] {
+      if {[$feed_iterm isInputSignal] && [$feed_iterm getNet] ne "NULL" &&
+          [[$feed_iterm getNet] getSigType] ni {POWER GROUND}} {
+        lappend uppers $leaf [$feed_iterm getNet]
+      }
     }
   }
+}
+if {[llength $uppers] == 0} {
+  utl::error FLW 166 "no register leaf has a feed buffer above it"
 }
 
 set buffer_master [[ord::get_db] findMaster $::env(CTS_SRAM_BUFFER)]
@@ -93,36 +109,50 @@ foreach inst [$block getInsts] {
     continue
   }
   set pin [$inst findITerm clk]
-  if {[$pin getNet] ne "NULL"} {
-    utl::error FLW 163 "[$inst getName]/clk was not taken off the clock net"
+  set gated [$pin getNet]
+  set gate [expr {$gated eq "NULL" ? "NULL" : [driver_of $gated]}]
+  if {$gate eq "NULL" || ![string match "ICG*" [[$gate getMaster] getName]]} {
+    utl::error FLW 163 "[$inst getName]/clk is not driven by a clock gate"
+  }
+  if {[[$gate findITerm CLK] getNet] ne "NULL"} {
+    utl::error FLW 167 "[$gate getName] was not taken off the clock net"
   }
   set box [$pin getBBox]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  set feed "NULL"
+  set upper "NULL"
   set best_distance 1e18
-  foreach {leaf net} $feeds {
+  foreach {leaf net} $uppers {
     lassign [$leaf getLocation] leaf_x leaf_y
     set distance [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
     if {$distance < $best_distance} {
-      set feed $net
+      set upper $net
       set best_distance $distance
     }
   }
+  set source [driver_of $upper]
+  if {[llength [$upper getBTerms]] == 0 && ($source eq "NULL" || ![ungated $source])} {
+    utl::error FLW 174 "[$upper getName] for [$gate getName] lies below another clock gate"
+  }
 
-  # buffer just west of the pin, legalized below
+  # gate and leaf buffer just west of the pin, legalized below
   set buffer [odb::dbInst_create $block $buffer_master sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_net_$index]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  $gated setSigType CLOCK
+  $pin disconnect
+  [$gate findITerm CLK] connect $upper
+  [$buffer findITerm A] connect $gated
   [$buffer findITerm Y] connect $net
   $pin connect $net
   $buffer setLocation [expr {[$box xMin] - 2 * $units}] [expr {$y - $units / 2}]
   $buffer setPlacementStatus PLACED
+  $gate setLocation [expr {[$box xMin] - 4 * $units}] [expr {$y - $units / 2}]
+  $gate setPlacementStatus PLACED
   incr index
-  utl::info FLW 164 [format "%s/clk on its own buffer from %s, %.1f um from the nearest leaf" \
-    [$inst getName] [$feed getName] [expr {$best_distance / double($units)}]]
+  utl::info FLW 164 [format "%s/clk through %s and its own buffer from %s, %.1f um from the nearest leaf" \
+    [$inst getName] [$gate getName] [$upper getName] [expr {$best_distance / double($units)}]]
 }
 global_connect
 
@@ -139,6 +169,7 @@ source $::env(CTS_SDC_FILE)
 set_propagated_clock [all_clocks]
 set_dont_use $::env(DONT_USE_CELLS)
 estimate_parasitics -placement
+source $::env(CTS_SRAM_REPORT)
 
 # Setup is repaired in functional mode, as at placement, and hold with
 # scan_en free, so that shift paths get their hold buffers too. The
