@@ -24,8 +24,12 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4  -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.5   -pitch 5.4  -offset 2.0
-add_pdn_stripe -grid core -layer M8 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 1.0
-add_pdn_stripe -grid core -layer M9 -width 2.0   -spacing 0.7   -pitch 5.4  -offset 1.0
+# The kit's spacing table asks 1.0 um between M8 or M9 wires of 1 um
+# and wider that run side by side for 1.8 um, so two straps of each
+# 5.4 um pair take 1.7 um with 1.0 um on both sides. 2.0 um straps 0.7
+# um apart left 327 spacing markers in the router on every strap.
+add_pdn_stripe -grid core -layer M8 -width 1.7   -spacing 1.0   -pitch 5.4  -offset 1.0
+add_pdn_stripe -grid core -layer M9 -width 1.7   -spacing 1.0   -pitch 5.4  -offset 1.0
 
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
