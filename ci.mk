@@ -51,21 +51,26 @@ build/flow/rtu_slice/results/3_place.png:
 # ==================================================================
 
 # Both revisions are built to GDS and judged. The base slice comes
-# first, since the top reads its views. Then three chains run side by
-# side within the 15 cores: the base top's flow (8 threads), the base
-# slice's sign-off run (3), and revision 2's slice, the ECO on the
-# routed base slice (4). Revision 2's slice is judged beside the base
-# top's run (4 and 8). The top's ECO reads the parasitics of the base
-# top's run, so it follows that run, and its sign-off reads the ECO
-# slice's report. The own checks of the base run beside the top's ECO
-# and its run, and those of the ECO pair at the end. The flow stages
-# keep their recorded thread counts, so a rebuild gives the same
-# databases. Each level is made without the settings that this make's
-# own level exports, or the top would take the slice's hooks where it
-# sets none of its own. A failing step does not stop the later ones;
-# the target fails at the end if any did. Runs that go side by side
-# write their output to a log in the sign-off folder, which is printed
-# when they end.
+# first, since the top reads its views. The rest runs side by side as
+# far as each step's inputs allow, at pinned thread counts that add up
+# to the 15 cores:
+#
+#   base top flow (8)          base slice run (7)
+#   ECO slice flow (4)         base slice run (7)
+#   base top run (6)           ECO slice run (4), then the ECO top flow (4)
+#   ECO top run (6)            base top run (6), then the base checks (4)
+#
+# The ECO top flow reads the base top's fast-corner parasitics, so it
+# starts once the base top's run has passed its parasitics check, and
+# the ECO top's run reads the ECO slice's report. A top run spends most
+# of its time in single-threaded timing audits, so two can share the
+# cores. The flow stages keep their recorded thread counts, so a
+# rebuild gives the same databases. Each level is made without the
+# settings that this make's own level exports, or the top would take
+# the slice's hooks where it sets none of its own. A failing step does
+# not stop the later ones; the target fails at the end if any did. Runs
+# that go side by side write their output to a log in the sign-off
+# folder, which is printed when they end.
 #
 # The runs apply the release bars and compare their main figures with
 # runs/signoff.csv; SIGNOFF_FLAGS=--record writes them there instead.
@@ -74,6 +79,12 @@ SIGNOFF_CONFIG  = signoff run signoff/$(1).toml $(SIGNOFF_FLAGS) -j $(2) --out $
 SIGNOFF_SIDE    = { $(1); } > $(SIGNOFF_OUT)/$(2).log 2>&1
 SIGNOFF_SHOW    = echo "==== $(1)"; cat $(SIGNOFF_OUT)/$(1).log
 
+# waits until the run of log $(1) and process $(2) has passed its
+# parasitics check, and fails if the run ends first
+SIGNOFF_AFTER_PARASITICS = until grep -Eq '^PASS +parasitics ' $(SIGNOFF_OUT)/$(1).log; do \
+	  kill -0 $(2) 2>/dev/null || { echo "signoff: $(1) ended before its parasitics"; break; }; sleep 20; done; \
+	  grep -Eq '^PASS +parasitics ' $(SIGNOFF_OUT)/$(1).log
+
 .PHONY: signoff
 signoff:
 	$(BLOCK_MAKE) DESIGN=rtu_slice final abstract
@@ -81,24 +92,27 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT)
 	@date -u +"signoff: start %FT%TZ"
 	status=0; \
-	$(call SIGNOFF_SIDE,$(call SIGNOFF_CONFIG,rtu_slice,3),base_slice) & slice_run=$$!; \
-	$(call SIGNOFF_SIDE,$(MAKE) --no-print-directory eco-slice \
-	  && $(MAKE) --no-print-directory handoff-pins REVISION=eco HANDOFF_LEVELS=rtu_slice,eco_slice_build) & eco_slice_build=$$!; \
+	$(call SIGNOFF_SIDE,$(call SIGNOFF_CONFIG,rtu_slice,7),base_slice) & slice_run=$$!; \
 	{ $(BLOCK_MAKE) DESIGN=wickham_rtu final \
 	  && $(MAKE) --no-print-directory handoff-pins REVISION=base HANDOFF_LEVELS=wickham_rtu; } || status=1; \
+	date -u +"signoff: ECO slice flow %FT%TZ"; \
+	{ $(MAKE) --no-print-directory eco-slice \
+	  && $(MAKE) --no-print-directory handoff-pins REVISION=eco HANDOFF_LEVELS=rtu_slice; } || status=1; \
 	wait $$slice_run || status=1; $(call SIGNOFF_SHOW,base_slice); \
-	wait $$eco_slice_build || status=1; $(call SIGNOFF_SHOW,eco_slice_build); \
 	date -u +"signoff: base top and ECO slice runs %FT%TZ"; \
 	$(call SIGNOFF_SIDE,$(call SIGNOFF_CONFIG,rtu_slice_eco,4),eco_slice) & eco_slice_run=$$!; \
-	$(call SIGNOFF_CONFIG,wickham_rtu,8) || status=1; \
-	$(MAKE) --no-print-directory -k checks > $(SIGNOFF_OUT)/checks_base.log 2>&1 & base_checks=$$!; \
-	{ $(MAKE) --no-print-directory eco-top \
+	$(call SIGNOFF_SIDE,$(call SIGNOFF_CONFIG,wickham_rtu,6),base_top) & top_run=$$!; \
+	{ $(call SIGNOFF_AFTER_PARASITICS,base_top,$$top_run) \
+	  && date -u +"signoff: ECO top flow %FT%TZ" \
+	  && $(MAKE) --no-print-directory eco-top \
 	  && $(MAKE) --no-print-directory handoff-pins REVISION=eco HANDOFF_LEVELS=wickham_rtu; } || status=1; \
 	wait $$eco_slice_run || status=1; $(call SIGNOFF_SHOW,eco_slice); \
 	date -u +"signoff: ECO top run %FT%TZ"; \
-	$(call SIGNOFF_CONFIG,wickham_rtu_eco,8) || status=1; \
-	$(MAKE) --no-print-directory -k checks-eco || status=1; \
-	wait $$base_checks || status=1; \
+	$(call SIGNOFF_SIDE,$(call SIGNOFF_CONFIG,wickham_rtu_eco,6),eco_top) & eco_top_run=$$!; \
+	wait $$top_run || status=1; $(call SIGNOFF_SHOW,base_top); \
+	$(MAKE) --no-print-directory -k checks > $(SIGNOFF_OUT)/checks_base.log 2>&1 || status=1; \
 	echo "own checks of the base:"; cat $(SIGNOFF_OUT)/checks_base.log; \
+	wait $$eco_top_run || status=1; $(call SIGNOFF_SHOW,eco_top); \
+	$(MAKE) --no-print-directory -k checks-eco || status=1; \
 	date -u +"signoff: end %FT%TZ"; \
 	exit $$status
