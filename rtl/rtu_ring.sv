@@ -85,6 +85,7 @@ module rtu_ring
   for (genvar k = 0; k < 4; k++) begin : g_pair
     rtu_sram u_sram_a (
       .clk           (clk),
+      .rst_n         (rst_n),
       .scan_en       (scan_en),
       .write_en      (write_valid & ~write_line[8]),
       .write_address (write_line[7:0]),
@@ -96,6 +97,7 @@ module rtu_ring
 
     rtu_sram u_sram_b (
       .clk           (clk),
+      .rst_n         (rst_n),
       .scan_en       (scan_en),
       .write_en      (write_valid & write_line[8]),
       .write_address (write_line[7:0]),

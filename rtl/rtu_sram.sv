@@ -5,6 +5,7 @@
 
 module rtu_sram (
   input  logic        clk,
+  input  logic        rst_n,
   input  logic        scan_en,
   input  logic        write_en,
   input  logic [7:0]  write_address,
@@ -46,8 +47,12 @@ module rtu_sram (
   // The macro must see a clock edge in exactly the cycles in which it
   // is accessed. A gate held open changes no output, only the power,
   // so only this check shows it. Each clk edge compares the macro's
-  // edges at the previous clk edge with the access sampled there. These
-  // variables are not built.
+  // edges at the previous clk edge with the access sampled there.
+  // Checks start once rst_n has been low for four cycles in a row, as
+  // in the ring, since the power-up state is random. These variables
+  // are not built, and rst_n serves only them.
+  bit [3:0]  reset_history;
+  bit        checking;
   bit [31:0] ram_edges;
   bit [31:0] edges_seen;
   logic      access_seen;
@@ -58,10 +63,12 @@ module rtu_sram (
   end
 
   always_ff @(posedge clk) begin
-    edges_seen  <= ram_edges;
-    access_seen <= access;
-    scan_seen   <= scan_en;
-    if (!scan_seen && !scan_en && (access_seen == 1'b0 || access_seen == 1'b1)) begin
+    reset_history <= {reset_history[2:0], ~rst_n};
+    checking      <= checking | (reset_history == 4'hF);
+    edges_seen    <= ram_edges;
+    access_seen   <= access;
+    scan_seen     <= scan_en;
+    if (checking && rst_n && !scan_seen && !scan_en && (access_seen == 1'b0 || access_seen == 1'b1)) begin
       assert (ram_edges - edges_seen == 32'(access_seen))
         else $error("rtu_sram: %0d clock edges in a cycle with access %b", ram_edges - edges_seen, access_seen);
     end
