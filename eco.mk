@@ -7,6 +7,7 @@
 #   make eco-synth       synthesis of the patched slice
 #   make eco-slice       ECO on the routed base slice, then its views
 #   make eco-views       views of the ECO slice alone
+#   make eco-netlist     the netlist that the slice's ECO implements
 #   make eco-top         ECO on the routed base top, over the ECO slice
 #   make checks-eco      the own checks on the ECO pair
 #
@@ -67,16 +68,20 @@ ECO_SLICE_FILES  = $(ECO_TREE)/rtl/rtu_pkg.sv \
 ECO_SLICE_MAKE   = $(MAKE) --no-print-directory DESIGN=rtu_slice BUILD_DIR=$(ECO_SLICE_BUILD) NUM_CORES=$(ECO_CORES) \
                    VERILOG_FILES="$(ECO_SLICE_FILES)" ECO_LEVEL=rtu_slice
 
-.PHONY: eco-synth eco-slice eco-views
+.PHONY: eco-synth eco-slice eco-views eco-netlist
 eco-synth: eco-tree
 	$(ECO_SLICE_MAKE) synth
 
 eco-slice: eco-synth
 	$(ECO_SLICE_MAKE) eco-stage
+	$(ECO_SLICE_MAKE) eco-stage-netlist
 	$(ECO_SLICE_MAKE) eco-stage-views
 
 eco-views:
 	$(ECO_SLICE_MAKE) eco-stage-views
+
+eco-netlist: eco-synth
+	$(ECO_SLICE_MAKE) eco-stage-netlist
 
 # ==================================================================
 # ECO top
@@ -159,6 +164,30 @@ $(ECO_PATCH_TCL): $(ECO_BASE_RESULTS)/1_synth.v $(ECO_BASE_RESULTS)/6_final.v $(
 	  --base $(ECO_BASE_RESULTS)/1_synth.v --new $(ECO_NETLIST) --layout $(ECO_BASE_RESULTS)/6_final.v \
 	  --lef $(ECO_LEFS) --lib $(ECO_LIBS) --tcl $@.new --report $(BUILD_DIR)/reports/eco_cones.txt
 	mv -f $@.new $@
+
+# The netlist that the ECO implements: the base's synthesized netlist
+# with the same cone patch, made against that netlist's own names. It
+# is the synthesized netlist of the level's sign-off, since the new
+# netlist, synthesized in full, can build a register's unchanged cone
+# another way (the drain's count of ready blocks came out as another
+# adder tree), which leaves its proof undecided.
+ECO_SYNTH_PATCH_TCL = $(RESULTS_DIR)/eco_patch_synth.tcl
+ECO_SYNTH_NETLIST   = $(RESULTS_DIR)/1_synth_patched.v
+
+$(ECO_SYNTH_PATCH_TCL): $(ECO_BASE_RESULTS)/1_synth.v $(ECO_NETLIST) $(PROJECT_DIR)/scripts/eco_cones.py
+	mkdir -p $(@D) $(BUILD_DIR)/reports
+	python3 $(PROJECT_DIR)/scripts/eco_cones.py \
+	  --base $(ECO_BASE_RESULTS)/1_synth.v --new $(ECO_NETLIST) --layout $(ECO_BASE_RESULTS)/1_synth.v \
+	  --lef $(ECO_LEFS) --lib $(ECO_LIBS) --tcl $@.new --report $(BUILD_DIR)/reports/eco_cones_synth.txt
+	mv -f $@.new $@
+
+$(ECO_SYNTH_NETLIST): $(ECO_SYNTH_PATCH_TCL) $(PROJECT_DIR)/scripts/eco_netlist.py
+	python3 $(PROJECT_DIR)/scripts/eco_netlist.py --base $(ECO_BASE_RESULTS)/1_synth.v --new $(ECO_NETLIST) \
+	  --patch $< --lef $(ECO_LEFS) --out $@.new
+	mv -f $@.new $@
+
+.PHONY: eco-stage-netlist
+eco-stage-netlist: $(ECO_SYNTH_NETLIST)
 
 $(STAMP_DIR)/eco.inputs: FORCE
 	@mkdir -p $(@D)

@@ -7,9 +7,11 @@ include = "signoff/rtu_slice.limits.toml"
 design  = "build/eco/tree/designs/rtu_slice.json"
 patience = 3
 
-# synth is the patched RTL synthesized with the base settings
+# synth is the netlist that the ECO implements: the base's synthesized
+# netlist with the cones of the changed registers taken from the patched
+# RTL synthesized with the base settings (make eco-netlist)
 [files]
-synth = "build/eco/flow/rtu_slice/results/1_synth.v"
+synth = "build/eco/flow/rtu_slice/results/1_synth_patched.v"
 def   = "build/eco/flow/rtu_slice/results/6_final.def"
 gds   = "build/eco/flow/rtu_slice/results/6_final.gds"
 
