@@ -53,24 +53,29 @@ build/flow/rtu_slice/results/3_place.png:
 # Both revisions are built to GDS and judged. The base slice comes
 # first, since the top reads its views. The rest runs side by side as
 # far as each step's inputs allow, at pinned thread counts that add up
-# to the 15 cores:
+# to about the 15 cores:
 #
 #   base top flow (8)          base slice run (7)
 #   ECO slice flow (4)         base slice run (7)
-#   base top run (6)           ECO slice run (4), then the ECO top flow (4)
+#   ECO slice run (4)          base slice run (7)
+#   base top run (6)           ECO slice run (4), the ECO top flow (4)
 #   ECO top run (6)            base top run (6), then the base checks (4)
 #
-# The ECO top flow reads the base top's fast-corner parasitics, so it
-# starts once the base top's run has passed its parasitics check, and
-# the ECO top's run reads the ECO slice's report. A top run spends most
-# of its time in single-threaded timing audits, so two can share the
-# cores. The flow stages keep their recorded thread counts, so a
-# rebuild gives the same databases. Each level is made without the
-# settings that this make's own level exports, or the top would take
-# the slice's hooks where it sets none of its own. A failing step does
-# not stop the later ones; the target fails at the end if any did. Runs
-# that go side by side write their output to a log in the sign-off
-# folder, which is printed when they end.
+# The ECO slice's run needs only the ECO slice, so it starts as soon as
+# that is built. The ECO top flow reads the base top's fast-corner
+# parasitics, so it starts once the base top's run has passed its
+# parasitics check, and the ECO top's run reads the ECO slice's report,
+# so it starts once that run has ended. A top's run reads its slice's
+# report of the same revision, so the base top's run starts once the
+# base slice's has ended. A top run spends most of its time in
+# single-threaded timing audits, so two can share the cores. The flow
+# stages keep their recorded thread counts, so a rebuild gives the same
+# databases. Each level is made without the settings that this make's
+# own level exports, or the top would take the slice's hooks where it
+# sets none of its own. A failing step does not stop the later ones;
+# the target fails at the end if any did. Runs that go side by side
+# write their output to a log in the sign-off folder, which is printed
+# when they end.
 #
 # The runs apply the release bars and compare their main figures with
 # runs/signoff.csv; SIGNOFF_FLAGS=--record writes them there instead.
@@ -96,17 +101,20 @@ signoff:
 	{ $(BLOCK_MAKE) DESIGN=wickham_rtu final \
 	  && $(MAKE) --no-print-directory handoff-pins REVISION=base HANDOFF_LEVELS=wickham_rtu; } || status=1; \
 	date -u +"signoff: ECO slice flow %FT%TZ"; \
-	{ $(MAKE) --no-print-directory eco-slice \
-	  && $(MAKE) --no-print-directory handoff-pins REVISION=eco HANDOFF_LEVELS=rtu_slice; } || status=1; \
+	eco_slice_run=; \
+	if $(MAKE) --no-print-directory eco-slice \
+	   && $(MAKE) --no-print-directory handoff-pins REVISION=eco HANDOFF_LEVELS=rtu_slice; then \
+	  date -u +"signoff: ECO slice run %FT%TZ"; \
+	  $(call SIGNOFF_SIDE,$(call SIGNOFF_CONFIG,rtu_slice_eco,4),eco_slice) & eco_slice_run=$$!; \
+	else status=1; fi; \
 	wait $$slice_run || status=1; $(call SIGNOFF_SHOW,base_slice); \
-	date -u +"signoff: base top and ECO slice runs %FT%TZ"; \
-	$(call SIGNOFF_SIDE,$(call SIGNOFF_CONFIG,rtu_slice_eco,4),eco_slice) & eco_slice_run=$$!; \
+	date -u +"signoff: base top run %FT%TZ"; \
 	$(call SIGNOFF_SIDE,$(call SIGNOFF_CONFIG,wickham_rtu,6),base_top) & top_run=$$!; \
 	{ $(call SIGNOFF_AFTER_PARASITICS,base_top,$$top_run) \
 	  && date -u +"signoff: ECO top flow %FT%TZ" \
 	  && $(MAKE) --no-print-directory eco-top \
 	  && $(MAKE) --no-print-directory handoff-pins REVISION=eco HANDOFF_LEVELS=wickham_rtu; } || status=1; \
-	wait $$eco_slice_run || status=1; $(call SIGNOFF_SHOW,eco_slice); \
+	if [ -n "$$eco_slice_run" ]; then wait $$eco_slice_run || status=1; $(call SIGNOFF_SHOW,eco_slice); fi; \
 	date -u +"signoff: ECO top run %FT%TZ"; \
 	$(call SIGNOFF_SIDE,$(call SIGNOFF_CONFIG,wickham_rtu_eco,6),eco_top) & eco_top_run=$$!; \
 	wait $$top_run || status=1; $(call SIGNOFF_SHOW,base_top); \
