@@ -12,7 +12,7 @@ ECO_BASE_FILES    = $(addprefix $(ECO_BASE_RESULTS)/,1_synth.v 6_final.odb 6_fin
 ECO_NETLIST = $(RESULTS_DIR)/1_synth.v
 
 ECO_TCL     = $(PROJECT_DIR)/flow/rtu_slice_eco/eco.tcl
-ECO_SCRIPTS = $(ECO_TCL) $(PROJECT_DIR)/scripts/eco_cones.py
+ECO_SCRIPTS = $(ECO_TCL) $(PROJECT_DIR)/scripts/eco_cones.py $(PROJECT_DIR)/tools/repair_effort.tcl
 
 # Cell views for the cone patch: pin directions and logic functions.
 ECO_LEFS = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \

@@ -440,7 +440,11 @@ extract
 # the repair runs on the routed parasitics. Hold is repaired without
 # the base tree's 16 ps margin: with it, 999 buffers went to base
 # endpoints that the ECO had not touched, four times the ECO's budget.
+# The repair weighs area against period as the tool's settings in
+# tools/repair_effort.tcl say.
 if {$::env(ECO_REPAIR)} {
+  source $::env(PROJECT_DIR)/tools/repair_effort.tcl
+  eco_repair_effort
   remove_fillers
   global_route -start_incremental
   repair_design
