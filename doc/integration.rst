@@ -192,21 +192,28 @@ more than the 2 mW that the plan names, so the figures are on the safe
 side.
 
 The figures of the base revision are listed below. Power is that of
-the testbench's steady workload.
+the testbench's steady workload. From release 1.1 each ring SRAM's
+clock is gated by its access (specification, section 13.1), and the
+top's M8 and M9 straps are 1.7 um wide with 1.0 um between them.
 
-=============================  ======================================  ======================
-Figure                         Value                                   Run
-=============================  ======================================  ======================
-power, one slice               69.4 mW                                 release_base
-power, block                   566.9 mW                                release_base
-static drop, slice (1%)        0.54% VDD, 0.40% VSS                    release_base
-static drop, top (2%)          1.82% VDD, 1.93% VSS                    release_base
-static drop, sum (3%)          2.36% VDD, 2.33% VSS                    release_base, checks
-=============================  ======================================  ======================
+=============================  ======================  ======================
+Figure                         Release 1.0             Release 1.1
+=============================  ======================  ======================
+power, one slice               69.4 mW                 56.4 mW
+power, block                   566.9 mW                463.7 mW
+static drop, slice (1%)        0.54% VDD, 0.40% VSS    0.28% VDD, 0.29% VSS
+static drop, top (2%)          1.82% VDD, 1.93% VSS    1.64% VDD, 1.69% VSS
+static drop, sum (3%)          2.36% VDD, 2.33% VSS    1.92% VDD, 1.98% VSS
+=============================  ======================  ======================
 
-The top's M8 and M9 straps are 2.0 um wide every 5.4 um for each rail,
-and the slice's M5 straps stand every 2.7 um (runs top_grid and
-slice_grid). The derivation is in the specification's power section.
+The release 1.0 figures come from run release_1_0 (and release_base,
+whose databases it rebuilt), those of release 1.1 from run
+release_1_1_record and its own checks. The chip should budget the
+block's supply from the release 1.1 figure; every power figure through
+an SRAM is an estimate (section 8). The top's M8 and M9 straps repeat
+every 5.4 um for each rail, and the slice's M5 straps stand every
+2.7 um (runs top_grid, top_grid_markers and slice_grid). The
+derivation is in the specification's power grid section.
 
 8 Timing models
 ===============
@@ -284,10 +291,11 @@ back, which returns 0 on the base revision. The base revision's ``ID``
 reads ``0x57540104`` with four comparators.
 
 Revision 2 is built as an ECO on the base revision's databases and has
-its own sign-off configurations. The slice's ECO adds 188 cells, moves
-1, resizes 7 and removes 100, the top's adds 10 and removes 5, and both
-keep pins, pin order, outline and clock tree (runs eco_revision2 and
-release_1_0). Its hand-off files come from the same rules, from its own
+its own sign-off configurations. On release 1.1's base the slice's ECO
+adds 226 cells, moves 11, resizes 42 and removes 133, the top's adds 7
+and removes 5 (release 1.0: 188, 1, 7 and 100, and 10 and 5), and both
+keep pins, pin order, outline and clock tree (runs release_1_1_record,
+eco_revision2 and release_1_0). Its hand-off files come from the same rules, from its own
 flow and sign-off runs, in ``build/handoff/eco``. Its timing models,
 clocks, ports, supplies and scan ports are those of the base; its
 figures differ from the base's by the amounts in section 11.
@@ -319,6 +327,39 @@ slice scan chains                  1,670 each (32)         1,671, 1,684, 1,670, 
                                                            1,670 in each slice
 pin order against the DEF          both levels equal       both levels equal       release_1_0
 =================================  ======================  ======================  =====================
+
+11.1 Release 1.1
+----------------
+
+Release 1.1 gates each ring SRAM's clock by its access. Its figures
+come from the whole sign-off runs with ``--record`` (run
+release_1_1_record) and the own checks of the same runs. Its release
+run from a clean checkout, with the release bars, has not been made,
+so release 1.0 stays the signed-off release until it has. The chip's
+view of the block changes only in power, drop and timing figures: no
+port, pin, outline or clock changed.
+
+===============================  ====================  ====================  ==========================
+Item                             Base                  Revision 2            Run
+===============================  ====================  ====================  ==========================
+slice, whole sign-off            ``SIGNOFF PASS``      ``SIGNOFF PASS``      release_1_1_record
+top, whole sign-off              ``SIGNOFF PASS``      run made again        release_1_1_record
+power, slice / block             56.4 / 463.7 mW       56.4 mW / pending     release_1_1_record
+setup, slice / top, slow corner  +16.4 / +29.6 ps      +15.8 / +30.2 ps      release_1_1_record
+hold, slice / top, fast corner   +10.0 / +6.1 ps       +11.1 / +6.1 ps       release_1_1_record
+setup, flat, slow corner         +17.9 ps              +17.8 ps              release_1_1_record, checks
+hold, flat, fast corner          +6.1 ps               +6.1 ps               release_1_1_record, checks
+insertion, flat, slow / fast     491.0 / 344.7 ps      491.8 / 345.2 ps      release_1_1_record, checks
+skew, flat, slow / fast          63.4 / 52.3 ps        64.2 / 52.8 ps        release_1_1_record, checks
+latency in the slice, mean       197.1 ps              197.4 ps              release_1_1_record
+static drop, summed per rail     1.92% VDD, 1.98% VSS  pending               release_1_1_record, checks
+slice scan chains                1,670 each (32)       1,671, 1,684, 1,670,  release_1_1_record, checks
+                                                       1,670 in each slice
+===============================  ====================  ====================  ==========================
+
+Revision 2's top ran whole once and failed only its ``levels`` check,
+on sources copied anew while it ran, which also voided its power and
+drop; it is being run again (runs/release_1_1_record.rst).
 
 Not signed off by these runs: the top's views have not been compared
 with flat timing arc by arc (flat timing of both levels passes), every

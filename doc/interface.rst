@@ -70,6 +70,17 @@ rising edge of ``clk_fabric``. ``trace_valid`` and ``trace_data`` hold
 until the beat moves. Beats come in bursts, each a header beat followed
 by the number of lines that the header states.
 
+1.5 Scan
+--------
+
+In shift mode (``scan_en`` high) every ring SRAM is clocked at each
+shift edge, with its chip enable taken from the registers being
+shifted, so the SRAMs' contents are not defined after a shift, as in
+release 1.0. From release 1.1 each SRAM's clock passes a clock gate
+whose test pin is ``scan_en``; in functional mode and at capture the
+gate passes only the cycles that access the SRAM (specification,
+section 13.1). No port, register or port timing changed with it.
+
 2 Slice ports
 =============
 

@@ -1137,12 +1137,12 @@ at (50 + 50i, 25 + 50j) um, 72 and 66 of them. The static drop limit of
 The drop is analysed at the workload's power (section 16), with 2 mW
 added to each SRAM's own Liberty power. In the run top_signoff_review
 that gave about 5.2 mW an SRAM and 41.3 mW of a slice's 68.4 mW (69.4
-mW in the release 1.0 run), against the 2 mW an SRAM that the plan
-named, so the drop figures are on the safe side. The SRAM clock gates (13.1) lower the current, so
-the grid is not changed for them.
+mW in the release 1.0 run), and 3.3 to 3.8 mW an SRAM with the clock
+gates of release 1.1, against the 2 mW an SRAM that the plan named, so
+the drop figures are on the safe side.
 
-The M8 and M9 straps are sized from the current that they carry. The
-eight slices and the top draw 0.56 W, 0.80 A at 0.7 V, so a VDD bump
+The M8 and M9 straps are sized from the current that they carry. In
+release 1.0 the eight slices and the top drew 0.56 W, 0.80 A at 0.7 V, so a VDD bump
 carries 11.1 mA and a VSS bump 12.1 mA. The drop across the mesh grows
 with the sheet resistance of one rail, R = rho p / w, where rho is
 0.4 ohm per square on M8 and M9, w is the strap width and p the pitch of
@@ -1155,16 +1155,28 @@ The factor, 0.67 I R / V per bump, is about five times that of a sheet
 fed at a point, because each slice's current rises through its own pins
 rather than spreading evenly.
 
-With 10% of the 2% share kept in hand, the mesh may take 1.15%, so R
-must stay under 1.09 ohm on VDD. VSS carries 9% more current a bump and
-is left with less in hand. The straps are 2.0 um wide, the widest
-that the grid generator joins with its via arrays, and a rail's straps
-repeat every 5.4 um with 0.7 um between VDD and VSS. That is R = 1.08 ohm
-and a pitch equal to that of the M7 straps below, so every M7 strap meets
-an M8 strap of its rail. The mesh covers 74% of M8 and M9, which carry
-no signals in the top. The release run read 1.82% on VDD and 1.93% on
-VSS in the top, and 0.54% and 0.40% inside a slice, so each rail stays
-under its 3% with 2.36% and 2.33% (``check-ir-sum``, runs/checks.rst).
+With 10% of the 2% share kept in hand, the mesh may take 1.15%, so at
+release 1.0's current R had to stay under 1.09 ohm on VDD. VSS carries
+9% more current a bump and is left with less in hand. Release 1.0's
+straps were 2.0 um wide, a rail's straps every 5.4 um with 0.7 um
+between VDD and VSS, R = 1.08 ohm. That broke the kit's spacing of
+1.0 um between wide M8 and M9 wires that run side by side (the DRC
+deck's M8.S.8 and M9.S.8), which the router marked 327 times. The
+straps are now 1.7 um wide with 1.0 um between them, at the same
+pitch of 5.4 um, equal to that of the M7 straps below, so every M7
+strap still meets an M8 strap of its rail. That is R = 0.4 x 5.4 / 1.7
+= 1.27 ohm.
+
+The SRAM clock gates (13.1) lower the current. At release 1.1's
+expected 463.5 mW, 0.66 A at 0.7 V, a VDD bump carries about 9.2 mA, so
+the mesh takes about 1.06 x 9.2 / 11.1 = 0.88% per ohm, 1.12% at
+1.27 ohm, with about 0.54% for the rest: about 1.66% on VDD, inside the
+2% share. The mesh covers 63% of M8 and M9, which carry no signals in
+the top. The record run of release 1.1 read 1.64% on VDD and
+1.69% on VSS in the top, and 0.28% and 0.29% inside a
+slice, so the rails sum to 1.92% and 1.98% against 3% (run
+release_1_1_record, ``check-ir-sum``). Release 1.0 read 1.82% and 1.93%
+in the top with the wider straps and the higher current.
 
 15 Port budgets
 ===============
@@ -1230,5 +1242,21 @@ block (eight slices, top)   566.9 mW          about 463.5 mW  472 mW
 ==========================  ================  ==============  ==============
 
 Every SRAM must be gated to meet the goals, since one ungated SRAM costs
-1.35 to 1.87 mW. The measured figures are given in the README with the
-runs that made them.
+1.35 to 1.87 mW.
+
+The whole sign-off runs of release 1.1 (run release_1_1_record)
+measured the figures below. A gated SRAM of half A draws 1.808 mW of
+its own view's power and one of half B 1.288 mW, against 3.16 mW
+ungated; the view charged no power on the input pins in these runs.
+
+==========================  ================  ==============  ==============
+Level                       Release 1.0       Release 1.1     Goal
+==========================  ================  ==============  ==============
+slice                       69.4 mW           56.4 mW         57.5 mW
+block (eight slices, top)   566.9 mW          463.7 mW        472 mW
+==========================  ================  ==============  ==============
+
+The slice's SRAMs draw 28.4 mW of its 56.4 mW, 2 mW of each of them
+added for the drop analysis. The top's own cells draw 12.8 mW, 1.3 mW
+more than in release 1.0. The breakdown by group and the drop per rail
+are in runs/release_1_1_power.rst.
