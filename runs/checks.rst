@@ -146,6 +146,44 @@ drop summed per rail         VDD 2.36% (0.54 + 1.82), VSS 2.33%         pass
                              (0.40 + 1.93), limit 3%
 ===========================  =========================================  ======
 
+2.2 Release 1.1
+---------------
+
+The record runs of release 1.1 (commit 19f093a, run
+release_1_1_record) ran ``make checks``
+on the base after its two sign-off runs, and ``make checks-eco`` on
+revision 2 after its own. The figures are listed below.
+
+===========================  ==========================================  ==========================================  ======
+Check                        Base                                        Revision 2                                  Result
+===========================  ==========================================  ==========================================  ======
+scan-shift, slice            4 chains, 6,680 flip-flops                  4 chains of 1,671, 1,684, 1,670 and 1,670   pass
+                                                                         flip-flops (6,695)
+scan-shift, top              2 chains, 7,251 flip-flops                  2 chains, 7,251 flip-flops                  pass
+reset-x                      0 unknown samples in 480 cycles, 10 of 10   the same                                    pass
+                             responses, 8 of 8 halts, 24 trace beats
+slvt-share, slice            4.0% (1,857 of 45,948 cells)                4.1% (1,880 of 46,041 cells)                pass
+slvt-share, top              5.1% (1,447 of 28,331 cells)                5.1% (1,447 of 28,333 cells)                pass
+channels                     2.16 um in both rows                        2.16 um in both rows                        pass
+utilization, slice placed    50.9% (5,973 um2 of 17,361 um2 less         the base's placed slice                     pass
+                             5,618 um2 of SRAMs), target 52 +- 2
+flat timing, slow corner     setup +17.9 ps, hold +19.4 ps, insertion    setup +17.8 ps, hold +19.4 ps, insertion    pass
+                             491.0 ps, skew 63.4 ps                      491.8 ps, skew 64.2 ps
+flat timing, fast corner     setup +201.8 ps, hold +6.1 ps, insertion    setup +201.5 ps, hold +6.1 ps, insertion    pass
+                             344.7 ps, skew 52.3 ps                      345.2 ps, skew 52.8 ps
+flat timing, shift mode      setup +201.9 ps (slow), hold +6.1 ps        setup +201.9 ps (slow), hold +6.1 ps        pass
+                             (fast)                                      (fast)
+drop summed per rail         VDD 1.92% (0.28 + 1.64), VSS 1.98%          not judged: revision 2's top's run          fail
+                             (0.29 + 1.69), limit 3%
+===========================  ==========================================  ==========================================  ======
+
+The first pass of ``make checks`` ran before the base top's sign-off
+had written its report, so its drop sum failed on the missing file;
+``make check-ir-sum`` was run again once the report was there. The
+drop sum of revision 2 read the void drop of its first top run (0.36%
+and 0.30% in the top, with the slices left out) and is not counted; it
+is run again with the top's new run.
+
 3 Findings
 ==========
 

@@ -3,9 +3,9 @@
 .. Top grid: router spacing markers on the M8 and M9 straps
 .. ------------------------------------------------------------------
 
-=====================================
+======================================
 Top grid: spacing markers on M8 and M9
-=====================================
+======================================
 
 1 Cause
 =======

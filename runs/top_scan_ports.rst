@@ -3,9 +3,9 @@
 .. Slice scan ports timed in functional mode at the top
 .. ------------------------------------------------------------------
 
-=========================
+==========================
 Top scan ports, functional
-=========================
+==========================
 
 1 Problem
 =========
