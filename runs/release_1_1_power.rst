@@ -74,10 +74,16 @@ SRAMs' share of the block   58.3%           49.0%
 
 The gates save 13.06 mW a slice, 104.5 mW over the eight, against the
 12.9 mW a slice that the specification expected (section 16). The
-top's own cells draw 1.3 mW more than in release 1.0. Of its 12.8 mW,
-5.6 mW are in its 11,680 buffers, most of them the record and halt
-wiring to the slices; the top's RTL did not change, and the cause of
-the rise was not studied.
+top's own cells draw 1.3 mW more than in release 1.0, though the top's
+RTL did not change and it holds 376 cells fewer. Of its 12.8 mW,
+5.6 mW are in its 11,680 buffers, most of them on the record wiring to
+the slices, 3.6 mW of it switching power. The slice's timing view
+gives its 1,036 record pins 3.25 fF on average, against 1.85 fF in
+release 1.0, because the slice's record port buffers stand 13.3 um from
+their pins on average, against 7.2 um (the routed slices of run
+release_1_1_record and of commit 7f6ce6d rebuilt with its recorded
+settings, measured on their DEFs). Why the slice's placement moved
+them was not studied.
 
 3 SRAMs
 =======
