@@ -83,6 +83,18 @@ took 2 h 43 min (12:16 to 14:59 UTC) beside two other runs and the
 test command of the project; its DRC and its single-threaded timing
 audits took most of it.
 
+1.1 Rebuild from a clean clone
+------------------------------
+
+A clean clone of commit ddfa06c, with an empty build folder, built the
+four levels with the flow alone (``make DESIGN=rtu_slice final
+abstract``, ``make DESIGN=wickham_rtu final``, ``make eco-slice`` and
+``make eco-top``, the last with the base top's fast-corner parasitics
+of the record run copied to its place) in 21 minutes (15:32 to 15:53
+UTC), beside revision 2's top's run. The routed DEFs of all four levels
+and the ECO slice's netlist for sign-off have the same sha256 as those
+of the record runs.
+
 2 Figures
 =========
 
