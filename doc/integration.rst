@@ -343,8 +343,8 @@ port, pin, outline or clock changed.
 Item                             Base                  Revision 2            Run
 ===============================  ====================  ====================  ==========================
 slice, whole sign-off            ``SIGNOFF PASS``      ``SIGNOFF PASS``      release_1_1_record
-top, whole sign-off              ``SIGNOFF PASS``      run made again        release_1_1_record
-power, slice / block             56.4 / 463.7 mW       56.4 mW / pending     release_1_1_record
+top, whole sign-off              ``SIGNOFF PASS``      ``SIGNOFF PASS``      release_1_1_record
+power, slice / block             56.4 / 463.7 mW       56.4 / 464.3 mW       release_1_1_record
 setup, slice / top, slow corner  +16.4 / +29.6 ps      +15.8 / +30.2 ps      release_1_1_record
 hold, slice / top, fast corner   +10.0 / +6.1 ps       +11.1 / +6.1 ps       release_1_1_record
 setup, flat, slow corner         +17.9 ps              +17.8 ps              release_1_1_record, checks
@@ -352,14 +352,15 @@ hold, flat, fast corner          +6.1 ps               +6.1 ps               rel
 insertion, flat, slow / fast     491.0 / 344.7 ps      491.8 / 345.2 ps      release_1_1_record, checks
 skew, flat, slow / fast          63.4 / 52.3 ps        64.2 / 52.8 ps        release_1_1_record, checks
 latency in the slice, mean       197.1 ps              197.4 ps              release_1_1_record
-static drop, summed per rail     1.92% VDD, 1.98% VSS  pending               release_1_1_record, checks
+static drop, summed per rail     1.92% VDD, 1.98% VSS  1.92% VDD, 1.98% VSS  release_1_1_record, checks
 slice scan chains                1,670 each (32)       1,671, 1,684, 1,670,  release_1_1_record, checks
                                                        1,670 in each slice
 ===============================  ====================  ====================  ==========================
 
-Revision 2's top ran whole once and failed only its ``levels`` check,
+Revision 2's top's first whole run failed only its ``levels`` check,
 on sources copied anew while it ran, which also voided its power and
-drop; it is being run again (runs/release_1_1_record.rst).
+drop; the figures above are from its second run, which passed
+(runs/release_1_1_record.rst).
 
 Not signed off by these runs: the top's views have not been compared
 with flat timing arc by arc (flat timing of both levels passes), every

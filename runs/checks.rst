@@ -173,16 +173,17 @@ flat timing, fast corner     setup +201.8 ps, hold +6.1 ps, insertion    setup +
                              344.7 ps, skew 52.3 ps                      345.2 ps, skew 52.8 ps
 flat timing, shift mode      setup +201.9 ps (slow), hold +6.1 ps        setup +201.9 ps (slow), hold +6.1 ps        pass
                              (fast)                                      (fast)
-drop summed per rail         VDD 1.92% (0.28 + 1.64), VSS 1.98%          not judged: revision 2's top's run          fail
-                             (0.29 + 1.69), limit 3%
+drop summed per rail         VDD 1.92% (0.28 + 1.64), VSS 1.98%          VDD 1.92% (0.28 + 1.64), VSS 1.98%          pass
+                             (0.29 + 1.69), limit 3%                     (0.29 + 1.69)
 ===========================  ==========================================  ==========================================  ======
 
 The first pass of ``make checks`` ran before the base top's sign-off
 had written its report, so its drop sum failed on the missing file;
 ``make check-ir-sum`` was run again once the report was there. The
-drop sum of revision 2 read the void drop of its first top run (0.36%
-and 0.30% in the top, with the slices left out) and is not counted; it
-is run again with the top's new run.
+drop sum of revision 2 first read the void drop of its first top run
+(0.36% and 0.30% in the top, with the slices left out); it was run again
+(``make check-ir-sum`` with the settings of ``checks-eco``) on the
+second run's report, with the figures above.
 
 3 Findings
 ==========

@@ -129,8 +129,9 @@ the lower current more than makes up for it.
 
 Revision 2's slice draws 56.44 mW in its whole run with ``--record``
 (macro 28.38 mW, the same SRAM figures as the base), 0.08 mW more than
-the base slice, and its drop is 0.28% on VDD and 0.29% on VSS. The
-first whole run of revision 2's top failed its ``levels`` check, found
-no run of the slice for it, and so left the slices out of its power
-(12.81 mW, the top's own cells alone) and of its drop; those figures
-are void. Its run is being made again (runs/release_1_1_record.rst).
+the base slice, and its drop is 0.28% on VDD and 0.29% on VSS. Revision 2's top reports 464.3 mW for the block (its own cells and
+eight slices of 56.44 mW), within the goal of 472 mW, and drops 1.64%
+on VDD and 1.69% on VSS, 1.92% and 1.98% summed with the slice. Its
+first whole run had failed its ``levels`` check and left the slices out
+of its power and drop; those figures were void, and the figures here
+are those of its second run (runs/release_1_1_record.rst).

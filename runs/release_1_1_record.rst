@@ -62,6 +62,7 @@ The verdicts were:
   SIGNOFF PASS wickham_rtu: 30 passed; not applicable: frozen, antenna, faults, record
   SIGNOFF PASS rtu_slice_eco: 30 passed; not applicable: antenna, levels, faults, record
   SIGNOFF FAIL wickham_rtu_eco (not signed off): 30 passed; failed: levels; not applicable: antenna, faults, record
+  SIGNOFF PASS wickham_rtu_eco: 31 passed; not applicable: antenna, faults, record   (made again, 15:21 to 17:22 UTC)
 
 Revision 2's top failed ``levels`` alone: "rtu_slice: no run of its
 own has judged this GDS". The GDS had not changed, but ``make -k
@@ -75,7 +76,8 @@ slices out (12.81 mW, 0.36% and 0.30%), so those figures of the run are
 void, and its record in runs/signoff.csv was not kept. The run was
 started again at 15:21 UTC, after the ECO configuration's bump feed
 points were generated again to match the base's (commit 8529192), with
-nothing in the sources touched while it runs.
+nothing in the sources touched while it ran. It ended ``SIGNOFF PASS``
+at 17:22 UTC, and its record is the one in runs/signoff.csv.
 
 The ``record`` check is not applicable in a run with ``--record``,
 which writes the figures instead of comparing them. The base top's run
@@ -101,18 +103,17 @@ of the record runs.
 ==================================  ==============  ==============  ==============  ==============
 Figure                              Base slice      Base top        ECO slice       ECO top
 ==================================  ==============  ==============  ==============  ==============
-verdict                             PASS            PASS            PASS            FAIL (levels)
+verdict                             PASS            PASS            PASS            PASS
 setup slack, slow corner (ps)       +16.4           +29.6           +15.8           +30.2
 hold slack, fast corner (ps)        +10.0           +6.1            +11.1           +6.1
-static drop VDD (%)                 0.28            1.64            0.28            void
-static drop VSS (%)                 0.29            1.69            0.29            void
-power of the workload (mW)          56.4            463.7           56.4            void
+static drop VDD (%)                 0.28            1.64            0.28            1.64
+static drop VSS (%)                 0.29            1.69            0.29            1.69
+power of the workload (mW)          56.4            463.7           56.4            464.3
 clock insertion, mean (ps)          197.1           448.6           197.4           448.6
 port skew (ps)                      13.3            10.4            12.8            10.4
 placed cells                        45,948          28,331          46,041          28,333
 ECO cells added / moved             -               -               226 / 11        7 / 0
 ==================================  ==============  ==============  ==============  ==============
 
-The ECO top's column is that of its first run, whose power and drop are
-void. The release run from a clean checkout, with the release bars,
+The ECO top's column is that of its second run. The release run from a clean checkout, with the release bars,
 compares its figures with these records.

@@ -41,3 +41,4 @@ release_1_0_eco_top,final,40.6,0.0,2.6,0,0,4633,28712
 release_1_1_record_slice,final,16.4,0.0,10.0,0,0,6658,45948
 release_1_1_record_top,final,29.6,0.0,6.1,0,0,4562,28331
 release_1_1_record_eco_slice,final,15.8,0.0,11.1,0,0,6672,46041
+release_1_1_record_eco_top,final,30.2,0.0,6.1,0,0,4563,28333

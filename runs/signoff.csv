@@ -75,19 +75,19 @@ wickham_rtu_eco,bench_steady_end_ns,842.7
 wickham_rtu_eco,bench_steady_start_ns,247.8
 wickham_rtu_eco,bench_store_loop_records_per_cycle,2.007
 wickham_rtu_eco,bench_trace_beats_per_ns,0.947
-wickham_rtu_eco,cell_area_um2,4632.81
+wickham_rtu_eco,cell_area_um2,4562.61
 wickham_rtu_eco,core_area_um2,178137
 wickham_rtu_eco,die_area_um2,180055
 wickham_rtu_eco,eco_cells_removed,5
 wickham_rtu_eco,eco_cells_resized,0
-wickham_rtu_eco,eco_cells_touched,10
+wickham_rtu_eco,eco_cells_touched,7
 wickham_rtu_eco,excepted_endpoints,1104
 wickham_rtu_eco,exceptions,12
-wickham_rtu_eco,hold_slack_ns,0.002566
+wickham_rtu_eco,hold_slack_ns,0.006085
 wickham_rtu_eco,max_delays_ns,0.888
 wickham_rtu_eco,period_ns,0.888
-wickham_rtu_eco,power_mw,567.258
-wickham_rtu_eco,setup_slack_ns,0.040604
-wickham_rtu_eco,synth_cells,15773
+wickham_rtu_eco,power_mw,464.308
+wickham_rtu_eco,setup_slack_ns,0.030248
+wickham_rtu_eco,synth_cells,15693
 wickham_rtu_eco,timed_endpoints,47846
-wickham_rtu_eco,wire_length_um,480780
+wickham_rtu_eco,wire_length_um,472262
