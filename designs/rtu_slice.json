@@ -70,7 +70,8 @@
       "+test=reset_trace",
       "+test=reset_fabric",
       "+test=fifo",
-      "+test=records"
+      "+test=records",
+      "+test=sync"
     ],
     "timescale": "1ns/1ps"
   },

@@ -125,6 +125,7 @@ module rtu_model_test;
     int              lines_before;
     int              lines_after;
     int              fit_failures;
+    byte_t           ring_bytes[$];
 
     errors = 0;
     if (!$value$plusargs("seed=%d", seed))
@@ -221,21 +222,22 @@ module rtu_model_test;
         writer.cycle(lanes, cycle, flush_now, $urandom_range(0, 90) == 0, 48'(cycle));
         lines_after = writer.lines_of_writer.size();
         check(lines_after - lines_before <= 1, "more than one line in a cycle");
-        check(writer.residue <= 48 || (writer.residue % 32 == 0 && writer.residue <= 64 && writer.flush_end_slot >= 0),
-              $sformatf("residue %0d", writer.residue));
+        check(writer.residue <= 64, $sformatf("residue %0d", writer.residue));
         if (writer.residue > max_residue)
           max_residue = writer.residue;
       end
+      // bytes placed after a stop line never reach the ring
+      ring_bytes = writer.stream;
+      if (writer.ring_stopped)
+        ring_bytes = writer.stream[0 : writer.writer_line * 32 - 1];
       decoder = new();
-      decode_stream(writer.stream, decoder);
+      decode_stream(ring_bytes, decoder);
       check(compare_events(writer, decoder, 0) == 0, $sformatf("writer run %0d: events differ", run));
-      if (run < 4)
-        check(writer.stream.size() == writer.lines_of_writer.size() * 32 + writer.residue,
-              $sformatf("writer run %0d: %0d bytes against %0d lines", run, writer.stream.size(),
-                        writer.lines_of_writer.size()));
-      else
-        check(writer.ring_stopped && writer.stream.size() % 32 == 0 && writer.stop_valid,
-              "stop did not end the ring on a line boundary");
+      check(writer.stream.size() == writer.lines_of_writer.size() * 32 + writer.residue,
+            $sformatf("writer run %0d: %0d bytes against %0d lines", run, writer.stream.size(),
+                      writer.lines_of_writer.size()));
+      if (run >= 4)
+        check(writer.ring_stopped && writer.stop_valid, "stop did not end the ring");
       $display("writer run %0d: %0d written, %0d dropped, %0d lines, residue max %0d%s", run,
                writer.records_written, writer.records_dropped, writer.lines_of_writer.size(), max_residue,
                writer.ring_stopped ? ", stopped" : "");
@@ -244,7 +246,7 @@ module rtu_model_test;
       bad = new();
       begin
         byte_t damaged[$];
-        damaged = writer.stream;
+        damaged = ring_bytes;
         damaged[damaged.size() / 2] = damaged[damaged.size() / 2] ^ 8'h10;
         decode_stream(damaged, bad);
       end
@@ -299,7 +301,7 @@ module rtu_model_test;
         max_residue = writer.residue;
     end
     check(writer.records_dropped == 0, $sformatf("%0d records of 32 bytes a cycle dropped", writer.records_dropped));
-    check(max_residue <= 48, $sformatf("residue %0d at 32 bytes a cycle", max_residue));
+    check(max_residue <= 64, $sformatf("residue %0d at 32 bytes a cycle", max_residue));
     decoder = new();
     decode_stream(writer.stream, decoder);
     check(compare_events(writer, decoder, 0) == 0, "32 bytes a cycle: events differ");
@@ -325,6 +327,23 @@ module rtu_model_test;
       $display("32 bytes a cycle: %0d records, %0d lines, residue max %0d, %0d sync packets", writer.records_written,
                writer.lines_of_writer.size(), max_residue, syncs);
     end
+
+    // nor whatever flushes come
+    writer = new();
+    writer.keep_stream = 1;
+    writer.start(0);
+    for (int cycle = 0; cycle < 2000; cycle++) begin
+      rtu_encoder trial;
+      trial = writer.encoder.copy();
+      exact_lanes(trial, 32, lanes);
+      writer.cycle(lanes, cycle, cycle % 97 == 50, cycle % 64 == 0, 48'(cycle));
+      check(writer.residue <= 64, $sformatf("residue %0d after flushes at 32 bytes a cycle", writer.residue));
+    end
+    check(writer.records_dropped == 0,
+          $sformatf("%0d records of 32 bytes a cycle dropped around flushes", writer.records_dropped));
+    decoder = new();
+    decode_stream(writer.stream, decoder);
+    check(compare_events(writer, decoder, 0) == 0, "32 bytes a cycle with flushes: events differ");
 
     // the lanes shown in a cycle after halt_req is high are not taken
     writer = new();
@@ -369,6 +388,65 @@ module rtu_model_test;
     check(!writer.close_pending && writer.line_now == 0 && writer.half_ready[1] && writer.ready_last_block[1] == 17,
           $sformatf("pending close after half A drained: pending %0d, line %0d, half B ready %0d, last block %0d",
                     writer.close_pending, writer.line_now, writer.half_ready[1], writer.ready_last_block[1]));
+
+    // A flush at line 255 whose padded lines spill into half B goes on
+    // after them, and a disable's spilled line closes half B too.
+    for (int disabling = 0; disabling < 2; disabling++) begin
+      int sizes[3];
+      sizes  = '{28, 48, 44};
+      writer = new();
+      writer.next_line = 252;
+      writer.start(0);
+      for (int cycle = 0; cycle < 3; cycle++) begin
+        rtu_encoder trial;
+        trial = writer.encoder.copy();
+        exact_lanes(trial, sizes[cycle], lanes);
+        writer.cycle(lanes, cycle, 0, 0, '0);
+      end
+      check(writer.line_now == 255 && writer.residue == 44,
+            $sformatf("spill set-up: line %0d, residue %0d", writer.line_now, writer.residue));
+      if (disabling) begin
+        writer.disable_trace(3);
+        check(writer.next_line == 0 && writer.half_ready[0] && writer.half_ready[1]
+              && writer.ready_last_block[1] == 16 && writer.lines_of_writer[writer.lines_of_writer.size() - 1] / 256 == 1,
+              $sformatf("disable spilled into half B: next line %0d, half A ready %0d, half B ready %0d", writer.next_line,
+                        writer.half_ready[0], writer.half_ready[1]));
+      end else begin
+        rtu_encoder trial;
+        trial = writer.encoder.copy();
+        exact_lanes(trial, 32, lanes);
+        writer.cycle(lanes, 3, 1, 0, '0);
+        for (int l = 0; l < 4; l++)
+          lanes[l].valid = 0;
+        for (int cycle = 4; cycle < 8; cycle++)
+          writer.cycle(lanes, cycle, 0, 0, '0);
+        check(writer.line_now == 258 && writer.half_ready[0] && !writer.half_ready[1] && writer.records_dropped == 0,
+              $sformatf("flush spilled into half B: line %0d, half A ready %0d, half B ready %0d, %0d dropped",
+                        writer.line_now, writer.half_ready[0], writer.half_ready[1], writer.records_dropped));
+      end
+    end
+
+    // records after a stop hit are placed while its lines leave, and
+    // reach no line of the ring
+    writer = new();
+    writer.start(1);
+    begin
+      int written;
+      for (int cycle = 0; cycle < 200; cycle++) begin
+        rtu_encoder trial;
+        trial = writer.encoder.copy();
+        exact_lanes(trial, 32, lanes);
+        if (cycle == 100)
+          writer.comparators[0] = '{value: 64'(lanes[3].record.pc), mask: 64'hffff_ffff_ffff, select: 3'd0,
+                                    lanes: 4'hf, stop: 1, trigger: 0};
+        if (cycle == 101)
+          written = writer.records_written;
+        writer.cycle(lanes, cycle, 0, 0, '0);
+      end
+      check(writer.ring_stopped && writer.records_dropped == 0 && writer.records_written == written,
+            $sformatf("stop at 32 bytes a cycle: stopped %0d, %0d dropped, %0d written after it", writer.ring_stopped,
+                      writer.records_dropped, writer.records_written - written));
+    end
 
     if (errors == 0)
       $display("MODEL PASS");

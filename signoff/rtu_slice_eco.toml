@@ -43,6 +43,24 @@ value  = "cells_removed"
 figure = "eco_cells_resized"
 value  = "cells_resized"
 
+# Revision 2 bench. The patched design description gives the bench
+# RTU_REVISION = 2 and +test=center, and with +test=sync it holds twelve
+# runs, so the second random seed runs here with the same define.
+[[extra_bench]]
+top       = "wickham_rtu_tb"
+files     = ["build/eco/tree/rtl/rtu_sync.sv", "build/eco/tree/rtl/rtu_reset_sync.sv",
+             "build/eco/tree/rtl/rtu_hold_handshake.sv", "build/eco/tree/rtl/rtu_trace_fifo.sv",
+             "build/eco/tree/rtl/rtu_config_decoder.sv", "build/eco/tree/rtl/rtu_cross_trigger.sv",
+             "build/eco/tree/rtl/rtu_funnel_control.sv", "build/eco/tree/rtl/rtu_funnel_stop.sv",
+             "build/eco/tree/rtl/rtu_register_stop.sv", "build/eco/tree/rtl/rtu_timestamp.sv",
+             "build/eco/tree/rtl/rtu_top_regs.sv", "build/eco/tree/rtl/wickham_rtu.sv",
+             "build/eco/tree/model/rtu_model_pkg.sv", "build/eco/tree/tb/rtu_tb_pkg.sv",
+             "build/eco/tree/tb/wickham_rtu_tb.sv"]
+inc       = ["build/eco/tree/tb"]
+defines   = { RTU_REVISION = 2 }
+plusargs  = ["+test=random +seed=2 +fabric_ns=1.37"]
+timescale = "1ns/1ps"
+
 # modes
 [[mode]]
 name = "func"
