@@ -206,12 +206,12 @@ C5    Section 5.10 says that a trace starting    low       Word the case as a ca
       and its range follows the table (248
       lines before the trigger, from line 352),
       not the rule for the first pass.
-C6    Second hit during the hold. With j = 2, a  low       State that a stop hit whose S2 cycle lies in    test=center, cases second_hit_hold (j = 2,
-      stop hit on records valid in cycles 0 and            the hold adds no line, that its records are     hits in cycles 0 and 1) and
-      1 puts the second hit's S2 cycle in the              among those counted after P, and that a line    second_hit_late (hit 40 lines after P)
-      hold, where no chunk is placed. Its flush            taken under rule 3 does not close the written
-      adds no line, and its mark falls on P                range.
-      again, so no second stop line exists and
+C6    Second hit during the hold. With j = 2, a  low       State that a stop hit whose S2 cycle comes      test=center, cases second_hit_hold (j = 2,
+      stop hit on records valid in cycles 0 and            while the first hit's flush lines leave makes   hits in cycles 0 and 1) and
+      1 puts the second hit's S2 cycle in the              a stop line of its own after P, since chunks    second_hit_late (hit 40 lines after P)
+      hold, where no chunk is placed. Its flush            are placed in those cycles, and that a line
+      adds no line, and its mark falls on P                taken under rule 3 does not close the written
+      again, so no second stop line exists and             range.
       the second trigger record is only counted
       by the overflow packet. Rule 3 and the
       second row of the interface table suggest

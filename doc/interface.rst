@@ -123,9 +123,12 @@ records are compared                           value is registered uses it, and 
                                                value. Closer than that, the order is free.
 resume write and a new selected hit in         The hit wins and the halt stays set.
 one cycle
-flush request at a half end                    The flush closes the half in which its cycle began. When its
-                                               padded lines spill into the other half, the writer goes on
-                                               after them there, so the half is entered once.
+flush request at a half end                    The flush closes the half of ``STATUS[8:0]``, in which its
+                                               cycle began. When its padded lines spill into the other half,
+                                               the writer goes on after them there, so the half is entered
+                                               once. A disable's spilled lines close that half too, and the
+                                               next trace starts at line 0 of the half in which the flush
+                                               began.
 the drain and the writer on one half           The writer wins. In stream mode, undrained blocks of the half
                                                that the writer enters are dropped, and a burst in progress
                                                there sends pad lines. All are counted as lost in the slice's
@@ -142,6 +145,11 @@ configuration packet during a fabric reset     Not affected.
 two flush requests in one cycle                Served as one flush.
 stop hit and flush request in one cycle        Served as the stop.
 flush request while the writer is idle         Dropped.
+``CTRL`` write that sets enable and flush      The trace starts and the flush is dropped.
+together
+flush request or disable and a stop flush      One pending in the stop flush's cycle is served by that flush.
+                                               One pending while the stop flush's lines leave makes a flush of
+                                               its own, which pads the residue after the chunk of its cycle.
 flush request in stream mode while the other   The residue is padded, the writer stays in its half and a close
 half still has a ready block                   is pending; the half closes once the other half has drained,
                                                or when the writer leaves it after line 255.
@@ -168,13 +176,12 @@ stop hit and trace disable                     When the writer is still active i
                                                top's pins, a disable whose data word moved at least 16 cycles
                                                before the hit record was valid comes first. Closer than that,
                                                the order is free.
-second stop hit while a line is captured       Its flush pads the residue and drops records as for any stop
-                                               hit, and writing goes on to the opposite point. ``CAPTURE``
-                                               keeps the first line, and the second stop line does not
-                                               close the written range. A hit whose records reach the
-                                               allocator while the first hit's flush lines still leave adds
-                                               no line, and its records are counted by the overflow packet
-                                               after the captured line.
+second stop hit while a line is captured       Its flush pads the residue as for any stop hit, and writing
+                                               goes on to the opposite point. ``CAPTURE`` keeps the first
+                                               line, and the second stop line does not close the written
+                                               range. A hit whose records reach the allocator while the
+                                               first hit's flush lines still leave makes its own stop line
+                                               after the captured one.
 stop hit on the first chunk of a circular      The capture wins over the clear of ``CAPTURE`` by the start,
 trace                                          and the new trace's mode governs: with a window of exactly
                                                one line, ``CAPTURE`` reads line 0 and the ring stops after
@@ -212,7 +219,8 @@ Address   Name              Access  Fields
 0x01      ``STATUS``        RO      [8:0] next line of the writer, [9] writer active,
                                     [10] stopped, [21:16] blocks ready
 0x02      ``STOP``          RO      [8:0] last line written before the stop, [31] valid
-0x03      ``DROPPED``       RO      records dropped by overflow, saturating
+0x03      ``DROPPED``       RO      every record dropped, counted in the cycle in
+                                    which it is dropped, saturating
 0x04      ``LOST``          RO      lines lost in the ring, saturating
 0x05      ``CAPTURE``       RO      revision 2: [8:0] captured line, [31] valid
 0x10+8k   ``CMPk_VAL_LO``   RW      comparator value [31:0]

@@ -202,12 +202,13 @@ The ring holds 512 lines of 32 bytes in two halves. Line ``i`` is in half
 half holds bytes ``8k+7:8k`` of the line. The ring is divided into 32
 blocks of 16 lines, block ``b`` holding lines ``16b`` to ``16b+15``.
 
-Each block gets at most one sync packet, at the start of the first
-chunk placed in the block that has room for it besides its records
-(5.2). The sync packet's byte offset within the block (0 to 511) is kept
-in a side table of 32 entries, one for each block. An entry is marked
-invalid when the writer enters its block and valid when the block's sync
-packet is placed. When both happen to one block in one cycle, the entry
+Each block gets at most one sync packet, at the start of the first chunk
+placed in the block that has room for it besides its records (5.2). The
+sync packet's byte offset within the block (0 to 511) is kept in a side
+table of 32 entries, one for each block. An entry is marked invalid when
+the writer enters its block and valid when the block's sync packet is
+placed. The writer enters a block when the first byte is placed in its
+first line. When both happen to one block in one cycle, the entry
 becomes valid. A decoder can start at the sync packet of any block whose
 entry is valid; the packets ahead of it in that block are decoded only
 from an earlier block. A block whose records left no room for a sync
@@ -231,7 +232,7 @@ S1     comparators on every lane; deltas of each lane against the lower
 S2     breakpoint hit register; lane lengths; allocation (fit, overflow,
        sync and timestamp, residue and line pointer); lane layout
 S3     chunk of at most 48 bytes: sync, timestamp, lanes, overflow
-S4     merge: the chunk is placed at the residue length in an 80-byte
+S4     merge: the chunk is placed at the residue length in a 96-byte
        window; a full line is taken from the window when one is due
 S5     line register to the SRAM write pins of the active half
 =====  ====================================================================
@@ -255,8 +256,9 @@ lanes in parallel with the fit compares and selected by them.
 Each cycle in which the writer is active, the allocator decides the
 chunk by the following rules, in this order.
 
-1. The room of the cycle is 48 bytes while ``r`` is at most 32, and
-   ``80 - r`` above that. ``r`` reaches 64 only after a flush.
+1. The room of the cycle is 48 bytes while ``r`` is at most 48, and
+   ``96 - r`` above that. ``r`` never exceeds 64, so the room is at
+   least 32 bytes.
 2. The first chunk of a trace, the first cycle after a trace start with
    a valid lane or a pending timestamp, is led by a sync packet (13
    bytes), which takes its room before the lanes.
@@ -265,17 +267,20 @@ chunk by the following rules, in this order.
    overflow packet, which follows them and counts the valid lanes not
    taken. The core is never stalled.
 4. Otherwise a sync packet is pending while the block of the write
-   position (the line being filled) has had none since the writer
-   entered it. A pending sync packet leads the chunk when there is a
-   valid lane or a pending timestamp, every valid lane is taken, no
-   overflow packet is due, and the lanes and the sync packet fit in the
-   room together. It never causes an overflow, and it waits, in the
-   block or in the blocks that follow, for a cycle with room.
+   position has had none since the writer entered it. The write
+   position is the line that takes the chunk's first byte: the line
+   leaving the window while ``r`` is below 32, the line after it while
+   ``r`` is 32 to 63, and the one after that at 64. A pending sync
+   packet leads the chunk when there is a valid lane or a pending
+   timestamp, every valid lane is taken, no overflow packet is due,
+   and the lanes and the sync packet fit in the room together. It
+   never causes an overflow, and it waits, in the block or in the
+   blocks that follow, for a cycle with room.
 5. A pending timestamp is placed after the sync packet when it fits in
    what remains after every packet of rules 2 to 4. It never causes an
    overflow. A timestamp becomes pending at a trace start, after an
-   overflow and at each ``ts_sync``. It holds the ``ts_value`` that the
-   slice registered with the cycle's records.
+   overflow and at each ``ts_sync``. It holds the ``ts_value`` registered
+   with the records of the cycle in which it is placed.
 6. The chunk length ``n`` is the sum of its packets. A line is emitted
    when ``r + n >= 32``, and ``r`` becomes ``r + n - 32``. Otherwise
    ``r`` becomes ``r + n``.
@@ -283,16 +288,16 @@ chunk by the following rules, in this order.
    (0, 32 or 64). The padded lines leave one a cycle in the following
    cycles, in which the rules above apply as usual.
 
-Because the room never lets the window exceed 80 bytes, at most one line
-is emitted a cycle, and ``r`` never exceeds 48 outside a flush. A record
-of up to 35 bytes fits after any cycle with no chunk.
+Because the room never lets the window exceed 96 bytes (three lines), at
+most one line is emitted a cycle. A record of up to 35 bytes fits after
+any cycle with no chunk.
 
 Four records a cycle are taken without loss while their packets need at
-most 32 bytes in each cycle. The only packets that take room ahead of
-the records are the sync packet of a trace start and an overflow packet,
-so with records of at most 32 bytes a cycle ``r`` stays at most 48 and
-the room at least 32: no record is dropped, whatever the sync and
-timestamp packets that wait. These take only the room that the records
+most 32 bytes in each cycle. The room is at least 32 bytes in every
+cycle, flush cycles and the cycles after them included, and the sync
+packet of a trace start leaves 35. No other packet takes room ahead of
+the records, so no record is dropped, whatever the sync and timestamp
+packets that wait. These take only the room that the records
 leave, so while the records need 32 bytes in every cycle, blocks go
 without a sync packet and timestamps wait, for as long as the records
 fill the room.
@@ -323,7 +328,8 @@ block already shown on ``drain_lines`` goes out as a burst of pad lines
 (all zero) of the count shown, and a burst in progress in that half
 sends its remaining lines as pad lines, so every header stays true. All
 these lines are counted as lost, and the next header of the slice marks
-the first pad line of a burst that was cut (5.7). Writing never waits.
+the first pad line of a burst that was cut (5.7). A burst of pad lines
+only counts as cut, with first pad line 0. Writing never waits.
 
 In circular mode, the writer goes round all 512 lines and nothing is
 drained. A stop (5.5) ends writing, and in revision 2 a centered
@@ -345,9 +351,15 @@ to three lines follow from it, one a cycle. When the residue and the
 chunk are both empty, no line is written.
 
 In stream mode a flush closes the half in which its cycle began, which
-becomes ready. After the flush's last line the writer goes on at the next
-line when that line is in the other half, and at line 0 of the other half
-otherwise. A flush that writes no line closes the half in the same way
+becomes ready. The half in which a flush's cycle began is the half of the
+line that leaves the window next (``STATUS[8:0]``). After the flush's
+last line the writer goes on at the next line when that line is in the
+other half, and at line 0 of the other half otherwise. When the padded
+lines of a flush by ``halt_in``, ``CTRL.flush`` or a stop spill into the
+other half, the writer goes on after them there, so that half is entered
+once. When the padded lines of a disable's flush spill into the other
+half, that half is closed too, and the writer's next line is line 0 of
+the half in which the flush began. A flush that writes no line closes the half in the same way
 when the half holds written lines, and does nothing when the writer is
 at line 0 of a half. In circular mode the writer goes on at the next
 line.
@@ -374,11 +386,12 @@ writer is active makes that cycle a flush cycle, and the last line of
 that flush carries ``line_stop``. The ring's write-enable logic, which
 sits with the SRAM pairs, ends writing after that line and stops the
 ring, and ``STOP`` records the line. Later lines and side-table writes
-from the allocator are then ignored until the next trace start. The
-allocator itself does not stop, but it places no chunk until the stop
-flush's last line has left, so that no side-table write of a later
-block reaches the ring before ``line_stop``. Records valid in those
-cycles are dropped and counted by the next overflow packet. In stream
+from the allocator are then ignored until the next trace start. The allocator itself does not stop, and it places chunks as usual while
+the stop flush's lines leave. So that no side-table write of a later
+block reaches the ring before ``line_stop``, no sync packet is placed
+until the stop flush's last line has left (it waits as in 5.2, rule 4),
+and the enter of a block reached in those cycles is sent in the first
+cycle after that line has left. In stream
 mode the half is closed as for a flush. In revision 2, when the trace
 is circular and ``CTRL.center`` is set, the write-enable logic captures
 the line that carries ``line_stop`` instead of stopping at it, and the
@@ -440,6 +453,10 @@ Bits       Field
 others     0
 =========  ===========================================================
 
+In the header of a burst that the writer cut before its first grant,
+bits 14 to 24 may describe the block's new pass, and the sync offset
+then points into pad lines.
+
 The drain reads only the half that the writer is not writing, so a read
 and a write never meet at one SRAM. In circular mode the drain runs only
 while the ring is stopped.
@@ -462,7 +479,8 @@ Select  Field                Present when
 4       ``vector``           ``exc_valid`` or ``interrupt``
 ======  ===================  ===================================
 
-Fields narrower than 64 bits are zero-extended. A hit on any lane with
+Selects 5 to 7 name no field, so the comparator never hits. Fields
+narrower than 64 bits are zero-extended. A hit on any lane with
 the trigger action sets ``bp_hit[k]`` for one cycle, two cycles after
 the record's S0 cycle. A hit with the stop action stops the ring (5.5),
 or in revision 2 starts a centered trigger (5.10).
@@ -473,7 +491,9 @@ Comparators work whether tracing is enabled or not.
 
 ``halt_in`` from the cross-trigger matrix is registered at the slice's
 north edge and drives ``halt_req``. A rising ``halt_in`` requests a
-flush.
+flush. The flush of a rising ``halt_in`` is served with the records of
+cycle 4 of section 6. Those of cycle 5 follow it and reach the ring with
+the next flush.
 
 Because ``halt_req`` gates the core's clock (section 3), a register holds
 ``halt_req`` for one more cycle, and the input registers of S0 take the
@@ -489,8 +509,8 @@ low.
 
 In revision 2 a stop hit can be placed in the middle of the ring. The
 mode applies to a circular trace while ``CTRL.center`` is set. A stop
-hit then makes the same flush as in 5.5, with its padding, its hold of
-the allocator and ``line_stop`` on the flush's last line. The ring's
+hit then makes the same flush as in 5.5, with its padding, its delay of
+side-table writes and ``line_stop`` on the flush's last line. The ring's
 write-enable logic writes that line, loads its index P into ``CAPTURE``
 and goes on writing. The opposite point is line T = (P + 256) mod 512,
 which is P with bit 8 inverted, at the same SRAM address in the other
@@ -511,10 +531,9 @@ last records that end in line P, and only an overflow packet (when
 lanes were dropped) and pad bytes follow them there. A decoder finds
 the trigger record among them with the stop comparator's settings, or
 in the count of that overflow packet when the trigger's lane did not
-fit (5.2). The allocator places no chunk while the flush's lines
-leave, so the records of up to two cycles after the hit cycle (j
-cycles, below) are dropped, and the first chunk after line P carries an
-overflow packet that counts them.
+fit (5.2). The allocator goes on placing chunks while the flush's lines
+leave, so the records after the hit cycle follow line P without loss
+while they need at most 32 bytes a cycle.
 
 After a centered stop, the ready range holds the lines in the
 following table, with indices modulo 512. It starts at the first line of
@@ -598,18 +617,18 @@ T = 256, whatever the mode of the trace before.
 
 A line taken under rule 2 or the first case of rule 3 does not close the
 written range, so nothing becomes ready before the ring stops. A stop
-hit whose S2 cycle lies in the hold of an earlier stop flush (5.5) adds
-no line and no stop line of its own, because its flush mark falls on
-the line that already carries ``line_stop``. Its records are dropped
-with the others of the hold and counted by the overflow packet of the
-first chunk after P. With j = 2, hits on records valid in cycles 0 and
-1 thus give one stop line, P, and the second trigger record appears
-only in that count.
+hit whose S2 cycle comes while the lines of an earlier stop flush still
+leave makes a flush of its own, whose last line lies after P and carries
+``line_stop``, and writing goes on under the first case of rule 3. With
+hits on records valid in cycles 0 and 1, P is the first hit's stop line
+and the second trigger record ends in the second stop line.
 
 The activity test tells the stop line of a hit from that of a trace
 disable (5.5), which the allocator sends only after the writer has gone
-idle. The writer is idle from 3 cycles after the ``reg_valid`` of a
-write that clears ``CTRL.enable``.
+idle. A stop line sent by a trace disable is never captured, even when
+the next trace has started before the ring takes it. The writer is idle
+from 3 cycles after the ``reg_valid`` of a write that clears
+``CTRL.enable``.
 
 Take a hit record that is valid at the slice pins in cycle 0. The
 allocator makes its flush in cycle 2. The flush's lines leave the
@@ -623,7 +642,7 @@ the stop line in cycle 4 + j, with j as the following table gives.
 =========================  ===
 32                         0
 1 to 31, or 33 to 64       1
-65 to 80                   2
+65 to 96                   2
 =========================  ===
 
 A ``CTRL`` write with ``reg_valid`` in cycle t takes effect in cycle
@@ -802,8 +821,9 @@ write there is ignored. The decoder drives a register bus to the slices,
 one ``reg_valid`` for each slice, with the slice's response after
 exactly 2 cycles, and answers its own registers with the same latency.
 The decoder accepts a read only while the response buffer has room for
-it. A write reaches its register at most 16 cycles after its data word
-moves on ``cfg_in``.
+it. While the response buffer is full, ``cfg_in_ready`` is low for every
+word, writes included. A write reaches its register at most 16 cycles
+after its data word moves on ``cfg_in``.
 
 8 Registers
 ===========
@@ -823,10 +843,12 @@ in the revision field of ``ID``.
 
 While the trace domain is in reset, ``cfg_in_ready``, ``cfg_out_valid``
 and ``halt_req`` are low, records are not recorded, and no grant is
-raised. After it, every register is at its reset value: tracing is
-disabled, every comparator is off, every mask is 0, the ring is empty
-with its next line 0, and the timestamp is 0. In revision 2
-``CTRL.center`` is also 0 and ``CAPTURE`` holds no line.
+raised. ``cfg_in_ready`` and ``cfg_out_valid`` are low from the second
+rising edge of ``clk_trace`` after ``rst_trace_n`` falls, and
+``halt_req`` from the fourth. After it, every register is at its reset
+value: tracing is disabled, every comparator is off, every mask is 0,
+the ring is empty with its next line 0, and the timestamp is 0. In
+revision 2 ``CTRL.center`` is also 0 and ``CAPTURE`` holds no line.
 
 9.2 Fabric domain
 -----------------
@@ -843,7 +865,14 @@ The first beat on ``trace_data`` after either reset is a header.
 
 A reset of either domain alone holds both sides of the trace FIFO. Each
 side holds while its own reset is active, and while it sees, through a
-synchronizer, the other side's hold request. The side that was reset
+synchronizer, the other side's hold request. The write side holds at
+most 4 cycles of ``clk_fabric`` and then 3 cycles of ``clk_trace`` after
+``rst_fabric_n`` falls (a two-stage reset synchronizer and the request
+register, then the two-stage request synchronizer, each with one cycle
+for late resolution). The burst in progress then, and any beats still on
+the bus, are discarded and counted. A burst whose first grant falls in
+those cycles has started, so seen from the pins a reset can take the
+tail of one burst and the whole of the next. The side that was reset
 keeps its request until it sees the other side's acknowledgement, and
 then waits three more cycles of its own clock before it moves again, so
 that the synchronized pointers have settled. While the write side holds,
@@ -855,10 +884,11 @@ line that the slice itself has counted, a pad line of a burst cut by the
 writer, is not counted again: the controller learns the cut from bits 25
 and 30:26 of the slice's next header and adds only the discarded lines
 ahead of the first pad line. The next burst starts only after that last
-beat has arrived. Beats already in
-the FIFO when the hold begins are discarded without being counted. Both
-pointers and the credit count are 0 when the sides resume, and the next
-beat written is a header.
+beat has arrived. A header discarded there takes its lost count with it,
+so after a fabric reset the headers can count fewer lines than ``LOST``.
+Beats in the FIFO or in the output register when the hold begins are
+discarded without being counted. Both pointers and the credit count are
+0 when the sides resume, and the next beat written is a header.
 
 After a trace reset alone, a burst that was partly sent on
 ``trace_data`` is completed by the read side with pad lines, so the

@@ -74,8 +74,9 @@ module rtu_allocator
   logic [1:0]     slot_last;
   logic [1:0]     slot_stop;
   logic           synced;
-  logic           ts_pending;
-  logic [3:0]     carried;          // records dropped behind a stop
+    logic           ts_pending;
+  logic           enter_late;       // enter held behind a stop line
+  logic [4:0]     enter_late_block;
   logic [LANES:0] taken_previous;   // scenario of this batch
   logic           close_pending;    // stream flush that kept its half
   logic [1:0]     half_counted;     // half left and not yet drained
@@ -136,44 +137,36 @@ module rtu_allocator
   assign closing   = flush & ~mode_now & (~other_busy | stop_now | disable_now);
   assign deferring = flush & ~mode_now & ~closing;
 
-  // A stop flush holds the window until its stop line has left. No
-  // chunk is placed behind that line, because its side-table writes
-  // would reach the ring before the stop. The records of those cycles
-  // are dropped and carried to the overflow packet of the next chunk.
+    // Chunks go on behind a stop line, but its side-table writes must
+  // not reach the ring before the stop. While a stop line is in the
+  // window no sync packet is placed, and a block entered is sent once
+  // the line has left.
   logic stop_held;
-  logic placing;
 
   assign stop_held = |slot_stop;
-  assign placing   = traced & ~stop_held;
 
-  logic [LANES-1:0] valid_traced;
   logic [LANES-1:0] valid_now;
   logic             ts_wanted;
-  logic             ts_now;
   logic             chunk_wanted;
-  logic             carry;
   logic             sync_first;
   logic             sync_wanted;
 
-  assign valid_traced = lane_valid & {LANES{traced}};
-  assign valid_now    = valid_traced & {LANES{~stop_held}};
+  assign valid_now    = lane_valid & {LANES{traced}};
   assign ts_wanted    = live & (ts_pending | start_now | (ts_sync & ~disable_now));
-  assign ts_now       = ts_wanted & ~stop_held;
-  assign chunk_wanted = |valid_now | ts_now;
-  assign carry        = chunk_wanted & (carried != 4'd0);
+  assign chunk_wanted = |valid_now | ts_wanted;
 
   // The first chunk of a trace opens with a sync packet ahead of its
   // lanes. Any other sync packet takes only the room that the lanes
   // leave, and never shares a chunk with an overflow packet.
   assign sync_first  = chunk_wanted & start_now;
-  assign sync_wanted = chunk_wanted & ~start_now & ~synced & ~carry;
+  assign sync_wanted = chunk_wanted & ~start_now & ~synced & ~stop_held;
 
   // ================================================================
   // Candidates
   // ================================================================
 
-  // Candidate (k, t) takes the lanes below k, with an overflow packet
-  // behind them when k < 4 or records are carried, and the timestamp
+    // Candidate (k, t) takes the lanes below k, with an overflow packet
+  // behind them when k < 4, and the timestamp
   // when t is 1. The last two take every lane behind a sync packet,
   // without and with the timestamp. Every figure that follows from the
   // choice is computed for each candidate, so the loop is a compare, a
@@ -192,16 +185,16 @@ module rtu_allocator
       lanes_below[k] = '0;
       for (int j = 0; j <= LANES; j++)
         lanes_below[k] = lanes_below[k] | ({6{taken_previous[j]}} & prefix_sums[(j*LANES + k-1)*6 +: 6]);
-      lanes_below[k] = lanes_below[k] & {6{placing}};
+      lanes_below[k] = lanes_below[k] & {6{traced}};
     end
   end
 
-  // room after the sync packet of a start, flush cycles included;
-  // 80 - r is already 48 at r = 32
+    // room after the sync packet of a start, flush cycles included;
+  // at least 32, as the residue never exceeds 64
   logic [6:0] room;
   logic [6:0] room_left;
 
-  assign room      = (residue[6] | residue[5]) ? 7'd80 - residue : 7'd48;
+  assign room      = (residue > 7'd48) ? 7'd96 - residue : 7'd48;
   assign room_left = room - 7'(first_bytes);
 
   logic [CANDIDATES-1:0] fit;
@@ -217,7 +210,7 @@ module rtu_allocator
     logic [6:0] fixed;
     logic [7:0] limit;
 
-    assign packet       = c < PLAIN && ((K < LANES) | carry);
+        assign packet       = c < PLAIN && K < LANES;
     assign fixed        = (packet ? 7'(OVERFLOW_BYTES) : 7'd0) + 7'(STAMP + SYNC);
     assign limit        = 8'(room_left) - 8'(fixed);
     assign fit[c]       = ~limit[7] & (8'(lanes_below[K]) <= limit);
@@ -258,7 +251,7 @@ module rtu_allocator
       stamp_plain = stamp_plain | (decision[k] & fit[2*k + 1]);
   end
 
-  assign stamp = ts_now & (sync_lead ? fit[PLAIN + 1] : stamp_plain);
+  assign stamp = ts_wanted & (sync_lead ? fit[PLAIN + 1] : stamp_plain);
 
   for (genvar c = 0; c < PLAIN; c++) begin : g_choice
     assign choice[c] = ~sync_lead & decision[c/2] & (c % 2 == 1 ? stamp : ~stamp);
@@ -267,7 +260,7 @@ module rtu_allocator
   assign choice[PLAIN]     = sync_lead & ~stamp;
   assign choice[PLAIN + 1] = sync_lead & stamp;
 
-  assign take_count = placing ? decision : (LANES+1)'(1);
+  assign take_count = traced ? decision : (LANES+1)'(1);
 
   logic [6:0] length;
   logic [7:0] window;
@@ -281,7 +274,7 @@ module rtu_allocator
     end
   end
 
-  // The window holds at most 80 bytes. A flush rounds what is left
+    // The window holds at most 96 bytes. A flush rounds what is left
   // after the line up to a whole line (0, 32 or 64).
   logic       emit;
   logic       window_empty;
@@ -292,31 +285,30 @@ module rtu_allocator
   assign window_empty = window == 8'd0;
   assign window_part  = window[4:0] != 5'd0;
 
-  always_comb begin
-    if (flush)
-      residue_next = {window[6] & window_part, window[6] ^ window_part, 5'd0};
-    else
-      residue_next = {1'b0, window[6], window[4:0]};
-  end
-
   // last byte of the window in slot 0, 1 or 2 (window 1 to 32, 33 to
-  // 64, 65 to 80)
+  // 64, 65 to 96)
   logic end_slot0;
   logic end_slot1;
   logic end_slot2;
 
-  assign end_slot2 = window[6] & window_part;
-  assign end_slot1 = (window[6] & ~window_part) | (window[5] & window_part);
+  assign end_slot2 = window[6] & (window[5] | window_part);
+  assign end_slot1 = (window[6] & ~window[5] & ~window_part) | (~window[6] & window[5] & window_part);
   assign end_slot0 = ~window[6] & ((window[5] & ~window_part) | (~window[5] & window_part));
+
+  always_comb begin
+    if (flush)
+      residue_next = {end_slot2, end_slot1 | (end_slot0 & ~emit), 5'd0};
+    else
+      residue_next = {window[6] & window[5], window[6] & ~window[5], window[4:0]};
+  end
 
   // ================================================================
   // Chunk contents
   // ================================================================
 
-  logic [LANES-1:0] position_taken;
+    logic [LANES-1:0] position_taken;
   logic [LANES-1:0] left_behind;
   logic [2:0]       not_taken;
-  logic [2:0]       held_count;
 
   always_comb begin
     position_taken = '0;
@@ -327,22 +319,18 @@ module rtu_allocator
   end
 
   assign lane_take   = valid_now & position_taken;
-  assign left_behind = valid_traced & ~lane_take;
+    assign left_behind = valid_now & ~lane_take;
 
-  // a held cycle counts its lanes without the decision, which is late
   always_comb begin
-    not_taken  = '0;
-    held_count = '0;
-    for (int l = 0; l < LANES; l++) begin
-      not_taken  = not_taken + {2'd0, left_behind[l]};
-      held_count = held_count + {2'd0, valid_traced[l]};
-    end
+    not_taken = '0;
+    for (int l = 0; l < LANES; l++)
+      not_taken = not_taken + {2'd0, left_behind[l]};
   end
 
   assign sync_place     = sync_first | sync_lead;
   assign ts_place       = stamp;
-  assign overflow       = ~decision[LANES] | carry;
-  assign overflow_count = carried + {1'b0, not_taken};
+    assign overflow       = ~decision[LANES];
+  assign overflow_count = {1'b0, not_taken};
   assign dropped        = not_taken;
   assign chunk_len      = length[5:0];
 
@@ -426,18 +414,20 @@ module rtu_allocator
   // Flush marks
   // ================================================================
 
-  // A flush marks its last line, or the last line written when it
-  // adds none. In stream mode the mark ends the half of the write
-  // position, unless the flush spilled past line 255, which ended that
-  // half already. A flush on an empty window is an event of its own.
+    // A flush marks its last line, or the last line written when it
+  // adds none. In stream mode the mark ends the half of line0, in which
+  // the flush began. Lines that spill past that half's end are left
+  // open, so the writer goes on after them, except after a disable,
+  // which closes them too. A flush on an empty window is an event of
+  // its own.
   logic [2:0] mark_last;
   logic [2:0] mark_stop;
   logic       alone_last;
   logic       alone_stop;
 
   assign mark_last[0] = closing & end_slot0;
-  assign mark_last[1] = closing & end_slot1 & (line1[8] == fill_line[8]);
-  assign mark_last[2] = closing & end_slot2 & (line2[8] == fill_line[8]);
+    assign mark_last[1] = closing & end_slot1 & ((line1[8] == line0[8]) | disable_now);
+  assign mark_last[2] = closing & end_slot2 & ((line2[8] == line0[8]) | disable_now);
   assign mark_stop[0] = flush & stopping & end_slot0;
   assign mark_stop[1] = flush & stopping & end_slot1;
   assign mark_stop[2] = flush & stopping & end_slot2;
@@ -463,7 +453,7 @@ module rtu_allocator
       line_next = line0;
   end
 
-  // Write position after the chunk: the slot of the window's end, or
+  // Write position after the chunk: the line of the window's next byte, or
   // after a flush the slot behind its last line. Each outcome is
   // compared with the block before the choice is known.
   logic same_line0;
@@ -497,8 +487,10 @@ module rtu_allocator
         fill_same = last0 ? same_jump0 : same_plus0;
       else
         fill_same = alone_last ? same_jump0 : same_line0;
-    end else begin
-      if (window[6])
+        end else begin
+      if (window[6] & window[5])
+        fill_same = same_plus2;
+      else if (window[6])
         fill_same = same_line2;
       else if (window[5])
         fill_same = same_line1;
@@ -524,16 +516,23 @@ module rtu_allocator
   // At most one of them, as the window spans one block start. The
   // write position's block start is known from registers, which keeps
   // the late sync decision out of the block select.
-  assign enter_write = enter0 | enter1 | enter2;
+    logic       enter_now;
+  logic [4:0] enter_block_now;
+
+  assign enter_now = enter0 | enter1 | enter2;
 
   always_comb begin
     if (block_start)
-      enter_block = fill_block;
+      enter_block_now = fill_block;
     else if (enter1)
-      enter_block = line1[8:4];
+      enter_block_now = line1[8:4];
     else
-      enter_block = line2[8:4];
+      enter_block_now = line2[8:4];
   end
+
+  // A block entered while a stop line waits is sent after that line.
+  assign enter_write = ~stop_held & (enter_now | enter_late);
+  assign enter_block = enter_late ? enter_late_block : enter_block_now;
 
   assign sync_block = fill_block;
   assign sync_line  = fill_line[3:0];
@@ -557,9 +556,8 @@ module rtu_allocator
   // Registers
   // ================================================================
 
-  logic [1:0] slot_last_next;
+    logic [1:0] slot_last_next;
   logic [1:0] slot_stop_next;
-  logic [3:0] carried_next;
   logic [1:0] half_left;
   logic       close_kept;
 
@@ -578,15 +576,7 @@ module rtu_allocator
   // leave after line 255 or a start ends the wait.
   assign close_kept = deferring & ~(window_empty & (line0[7:0] == 8'd0));
 
-  // a chunk takes the carried records into its overflow packet
-  always_comb begin
-    if (!traced || chunk_wanted)
-      carried_next = '0;
-    else if (stop_held)
-      carried_next = carried + {1'b0, held_count};
-    else
-      carried_next = carried;
-  end
+  
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -600,8 +590,8 @@ module rtu_allocator
       slot_last      <= '0;
       slot_stop      <= '0;
       synced         <= 1'b0;
-      ts_pending     <= 1'b0;
-      carried        <= '0;
+            ts_pending     <= 1'b0;
+      enter_late     <= 1'b0;
       taken_previous <= (LANES+1)'(1);
       close_pending  <= 1'b0;
       half_counted   <= '0;
@@ -618,14 +608,19 @@ module rtu_allocator
       slot_last      <= slot_last_next;
       slot_stop      <= slot_stop_next;
       synced         <= fill_same & ((synced & ~start_now) | sync_place);
-      ts_pending     <= traced & ((ts_wanted & ~stamp) | overflow);
-      carried        <= carried_next;
+            ts_pending     <= traced & ((ts_wanted & ~stamp) | overflow);
+      enter_late     <= stop_held & (enter_now | enter_late);
       taken_previous <= take_count;
       close_pending  <= traced & ~start_now & ~line_last & (close_kept | (close_pending & ~closing));
       half_counted   <= half_left | half_busy;
       half_age[0]    <= {half_age[0][1:0], half_left[0]};
       half_age[1]    <= {half_age[1][1:0], half_left[1]};
     end
+  end
+
+    always_ff @(posedge clk) begin
+    if (stop_held && enter_now && !enter_late)
+      enter_late_block <= enter_block_now;
   end
 
   // Checks start once rst_n has been low for four cycles in a row,
@@ -639,11 +634,11 @@ module rtu_allocator
     checking      <= checking | (reset_history == 4'hF);
   end
 
-  // window bound, marks only on lines that the residue holds, and
-  // nothing behind a stop line
+    // window bound, marks only on lines that the residue holds, and no
+  // side-table write behind a stop line
   always_ff @(posedge clk) begin
     if (checking && rst_n) begin
-      assert (residue <= 7'd48 || residue == 7'd64)
+            assert (residue <= 7'd64)
         else $error("rtu_allocator: residue %0d out of range", residue);
       assert (!slot_last[1] && !slot_stop[1] || residue > 7'd32)
         else $error("rtu_allocator: slot 1 marked with residue %0d", residue);
@@ -651,10 +646,10 @@ module rtu_allocator
         else $error("rtu_allocator: slot 0 marked with an empty residue");
       assert (!synced || start_now || residue[4:0] != 5'd0 || fill_line[3:0] != 4'd0)
         else $error("rtu_allocator: block of line %0d synced before its first byte", fill_line);
-      assert (!stop_held || (length == 7'd0 && !sync_place && !enter_write))
-        else $error("rtu_allocator: chunk placed behind a stop line");
-      assert (carried <= 4'd8)
-        else $error("rtu_allocator: %0d records carried", carried);
+            assert (!stop_held || (!sync_place && !enter_write))
+        else $error("rtu_allocator: side-table write behind a stop line");
+      assert (!(enter_late && enter_now && !stop_held))
+        else $error("rtu_allocator: held enter meets a new one");
     end
   end
 
@@ -663,8 +658,8 @@ module rtu_allocator
     if (checking && rst_n) begin
       assert (length <= 7'(CHUNK_BYTES))
         else $error("rtu_allocator: chunk of %0d bytes", length);
-      assert (flush || residue_next <= 7'd48)
-        else $error("rtu_allocator: residue %0d after a cycle without flush", residue_next);
+            assert (residue_next <= 7'd64)
+        else $error("rtu_allocator: residue %0d after the cycle", residue_next);
       assert ((length != 7'd0) == chunk_wanted)
         else $error("rtu_allocator: chunk of %0d bytes against chunk_wanted %0b", length, chunk_wanted);
       assert (!(sync_place && overflow && !start_now))

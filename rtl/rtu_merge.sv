@@ -67,7 +67,7 @@ module rtu_merge
   end
 
   // The OR above relies on zero bytes past the chunk and past the
-  // residue. An offset of 64 follows a flush, whose padding is zero.
+  // residue, and flush padding is zero.
   always_ff @(posedge clk) begin
     if (checking && rst_n) begin
       assert (8'(chunk_offset) + 8'(chunk_len) <= 8'(WINDOW_BYTES))

@@ -27,7 +27,7 @@ package rtu_pkg;
   // byte stream
   localparam int LINE_BYTES    = 32;
   localparam int CHUNK_BYTES   = 48;
-  localparam int WINDOW_BYTES  = 80;
+  localparam int WINDOW_BYTES  = 96;
   localparam int LANE_BYTES    = 35;
   localparam int RING_LINES    = 512;
   localparam int BLOCK_LINES   = 16;
