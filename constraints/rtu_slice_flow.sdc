@@ -26,8 +26,8 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Mode
 # ==================================================================
 
-# Functional clocks with scan_en left free, unlike the sign-off
-# modes, so that the shift paths get hold repair too.
+# Functional clocks with scan_en left free, unlike the functional
+# sign-off mode, so that the shift paths get hold repair too.
 
 # ==================================================================
 # Drivers and loads
@@ -102,6 +102,6 @@ set_output_delay {*}$trace_clock -min 0   [get_ports {scan_out[*]}]
 
 # scan_en is held in functional mode and changes only with the 10 ns
 # shift clock, so its tree to every scan flop is bounded at half the
-# shift period here. The sign-off modes hold it by case analysis and
-# time it in shift mode.
+# shift period here. The bound serves repair only. Sign-off times
+# scan_en in its shift mode, which leaves it free.
 set_max_delay 5000 -from [get_ports scan_en]

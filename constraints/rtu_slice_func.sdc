@@ -26,7 +26,8 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Mode
 # ==================================================================
 
-# Scan shift is off in functional mode.
+# Scan shift is off in functional mode. The scan_en tree is timed in
+# shift mode, which leaves scan_en free.
 set_case_analysis 0 [get_ports scan_en]
 
 # ==================================================================

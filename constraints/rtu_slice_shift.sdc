@@ -26,8 +26,9 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x64]
 # Mode
 # ==================================================================
 
-# Every register shifts in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free rather than held at 1, so that its tree to the
+# scan flops and clock gates is timed with its shift budget below.
+# Capture paths are then timed at the shift clock as well.
 
 # ==================================================================
 # Drivers and loads

@@ -27,8 +27,9 @@ set_timing_derate -late  -net_delay  1.05
 # Mode
 # ==================================================================
 
-# Every register shifts in this mode.
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free rather than held at 1, so that its tree to the
+# scan flops, clock gates and slices is timed with its shift budget
+# below. Capture paths are then timed at the shift clocks as well.
 
 # ==================================================================
 # Drivers and loads
@@ -80,8 +81,23 @@ set_input_delay  {*}$fabric_clock -max 4000 [get_ports {scan_in[33]}]
 set_input_delay  {*}$fabric_clock -min 0   [get_ports {scan_in[33]}]
 set_output_delay {*}$fabric_clock -max 4000 [get_ports {scan_out[33]}]
 set_output_delay {*}$fabric_clock -min 0   [get_ports {scan_out[33]}]
+
+# scan enable, on both clocks
 set_input_delay  {*}$trace_clock  -max 4000 [get_ports scan_en]
-set_input_delay  {*}$trace_clock  -min 0   [get_ports scan_en]
+set_input_delay  {*}$trace_clock  -min 0    [get_ports scan_en]
+set_input_delay  {*}$fabric_clock -max 4000 -add_delay [get_ports scan_en]
+set_input_delay  {*}$fabric_clock -min 0    -add_delay [get_ports scan_en]
+
+# scan_en reaches the registers of both clocks, and each register
+# sees it against its own clock's shift edge. A launch from one
+# clock's budget into the other clock's registers is bounded to the
+# 10 ns shift period, or the crossing bound below would read the
+# 4 ns outside delay against 888 ps. Their hold stays cut, as for any
+# crossing, and is timed from the other budget.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_trace] -through [get_ports scan_en] -to [get_clocks clk_fabric]
+
+# The same bound holds the other way, for the clk_trace registers and slices.
+set_max_delay 10000 -ignore_clock_latency -from [get_clocks clk_fabric] -through [get_ports scan_en] -to [get_clocks clk_trace]
 
 # ==================================================================
 # Resets

@@ -9,7 +9,8 @@ export PLATFORM      = asap7
 export VERILOG_FILES = $(PROJECT_DIR)/rtl/rtu_pkg.sv \
                        $(filter-out %/rtu_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
 
-# scan_en is left free here, and held in each sign-off mode
+# scan_en is left free here and in the shift sign-off mode, and held
+# at 0 in the functional one
 export SDC_FILE      = $(PROJECT_DIR)/constraints/wickham_rtu_flow.sdc
 
 # ==================================================================
