@@ -15,15 +15,17 @@ ci-function:
 	signoff run signoff/wickham_rtu.toml --only lock,design,bench,coverage,mutants -j $(CI_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_function
 
-# constraints and taps of the placed slice, and of the top's netlist
-# synthesized on the placed slice's views
+# constraints and taps of the placed slice, and of the top placed on the
+# placed slice's views. The top is judged placed, because its scan
+# flip-flops come in after the floorplan, and the shift mode's bound on
+# scan_en into clk_trace registers matches no path before that.
 ci-early: ci-flow
 	$(BLOCK_MAKE) DESIGN=rtu_slice placed-def
 	signoff run signoff/rtu_slice.toml --early build/flow/rtu_slice/results/3_place.def -j $(CI_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_slice_early
-	$(BLOCK_MAKE) DESIGN=wickham_rtu SLICE_VIEW_STAGE=placed synth
+	$(BLOCK_MAKE) DESIGN=wickham_rtu SLICE_VIEW_STAGE=placed placed-def
 	signoff run signoff/wickham_rtu.toml -D slice_views=build/flow/rtu_slice/views_placed \
-	  --early build/flow/wickham_rtu/results/1_synth.v -j $(CI_CORES) \
+	  --early build/flow/wickham_rtu/results/3_place.def -j $(CI_CORES) \
 	  --out $(SIGNOFF_OUT)/ci_top_early
 
 # README picture of the routed top, and the placed slice's, reduced
