@@ -219,8 +219,11 @@ derivation is in the specification's power grid section.
 ===============
 
 The models of both levels are written one corner a session from the
-flow's constraints without derates and driving cells, so that the
-chip's own derate and drivers apply. The corners are listed below.
+flow's constraints without their driving cells, so that the chip's own
+drivers apply. The models of both levels include the block's on-chip
+variation, 5% on cells and nets and, in the slice's, 10% on the SRAMs,
+so the chip must not derate their arcs again. The corners are listed
+below.
 
 =========  =======  =============  ===========  ======================================
 Corner     Process  Voltage        Temperature  Use
@@ -231,11 +234,7 @@ fast       FF       0.77 V         0 C          hold
 =========  =======  =============  ===========  ======================================
 
 The SRAM ``fakeram_256x64`` has a typical view only. It is used at
-every corner with a 10% derate. The slice's models are written with
-the slice's own derates, 5% on its cells and nets and 10% on the
-SRAMs, so that their setup and hold arcs carry its on-chip variation;
-their delay arcs then take the chip's derate on top, which is
-pessimistic (run flat_hold_views). The following figures rest on that view and are
+every corner with a 10% derate. The following figures rest on that view and are
 estimates: every arc of the slice's and the top's models that passes
 through an SRAM, the slice's setup slack of +16.6 ps and hold slack of
 +14.4 ps (run release_base), the SRAM power of about 41 mW a slice,
@@ -331,19 +330,20 @@ pin order against the DEF          both levels equal       both levels equal    
 11.1 Release 1.1
 ----------------
 
-Release 1.1 gates each ring SRAM's clock by its access. Its figures
-come from the whole sign-off runs with ``--record`` (run
-release_1_1_record) and the own checks of the same runs. Its release
-run from a clean checkout, with the release bars, has not been made,
-so release 1.0 stays the signed-off release until it has. The chip's
+Release 1.1 is commit 1dc04cd. It gates each ring SRAM's clock by its
+access. Its release run from a clean checkout of that commit, with the
+release bars, passed at all four configurations and wrote the hand-off
+files of both revisions (run release_1_1, 2 h 11 min). Its figures
+equal those of the whole sign-off runs with ``--record`` (run
+release_1_1_record) and of the own checks of the same runs. The chip's
 view of the block changes only in power, drop and timing figures: no
 port, pin, outline or clock changed.
 
 ===============================  ====================  ====================  ==========================
 Item                             Base                  Revision 2            Run
 ===============================  ====================  ====================  ==========================
-slice, whole sign-off            ``SIGNOFF PASS``      ``SIGNOFF PASS``      release_1_1_record
-top, whole sign-off              ``SIGNOFF PASS``      ``SIGNOFF PASS``      release_1_1_record
+slice, whole sign-off            ``SIGNOFF PASS``      ``SIGNOFF PASS``      release_1_1, release bars
+top, whole sign-off              ``SIGNOFF PASS``      ``SIGNOFF PASS``      release_1_1, release bars
 power, slice / block             56.4 / 463.7 mW       56.4 / 464.3 mW       release_1_1_record
 setup, slice / top, slow corner  +16.4 / +29.6 ps      +15.8 / +30.2 ps      release_1_1_record
 hold, slice / top, fast corner   +10.0 / +6.1 ps       +11.1 / +6.1 ps       release_1_1_record
