@@ -42,3 +42,7 @@ release_1_1_record_slice,final,16.4,0.0,10.0,0,0,6658,45948
 release_1_1_record_top,final,29.6,0.0,6.1,0,0,4562,28331
 release_1_1_record_eco_slice,final,15.8,0.0,11.1,0,0,6672,46041
 release_1_1_record_eco_top,final,30.2,0.0,6.1,0,0,4563,28333
+release_1_1_slice,final,16.4,0.0,10.0,0,0,6658,45948
+release_1_1_top,final,29.6,0.0,6.1,0,0,4562,28331
+release_1_1_eco_slice,final,15.8,0.0,11.1,0,0,6672,46041
+release_1_1_eco_top,final,30.2,0.0,6.1,0,0,4563,28333
