@@ -85,17 +85,55 @@ pointer).
 4 Layout and sign-off
 =====================
 
-The slice is built again from the mended RTL, revision 2 again as its
-ECO on the routed base, and the top again around both, by ``make signoff
-SIGNOFF_FLAGS=--record`` on a clone of commit 0e81b0e with an empty
-build folder (run flush_mends_record). The run has not ended, and this
-record gives none of its figures yet.
+The slice was built again from the mended RTL, revision 2 again as its
+ECO on the routed base, and the top again around both, by ``make
+signoff SIGNOFF_FLAGS=--record`` on a clone of commit 0e81b0e with an
+empty build folder (run flush_mends_record, 12:53 to 14:34 UTC on
+2026-12-22). Its figures are in runs/signoff.csv; those of release 1.1
+come from run release_1_1.
+
+::
+
+  SIGNOFF PASS rtu_slice: 29 passed; not applicable: frozen, antenna, levels, faults, record
+  SIGNOFF PASS rtu_slice_eco: 30 passed; not applicable: antenna, levels, faults, record
+  SIGNOFF PASS wickham_rtu: 30 passed; not applicable: frozen, antenna, faults, record
+  SIGNOFF PASS wickham_rtu_eco: 31 passed; not applicable: antenna, faults, record
+
+==================================  ==============  ==============
+Figure                              Release 1.1     0e81b0e
+==================================  ==============  ==============
+slice setup, slow corner (ps)       +16.4           +18.1
+slice hold, fast corner (ps)        +10.0           +12.9
+ECO slice setup / hold (ps)         +15.8 / +11.1   +17.4 / +12.7
+top setup / hold (ps)               +29.6 / +6.1    +14.0 / +5.4
+ECO top setup / hold (ps)           +30.2 / +6.1    +13.3 / +5.2
+slice power, workload (mW)          56.4            56.7
+block power, base / ECO (mW)        463.7 / 464.3   466.3 / 466.9
+slice placed cells                  45,948          46,722
+ECO slice resized / removed         42 / 133        39 / 101
+slice drop, worst rail (%)          0.29            0.35
+slice scan_en setup, shift (ns)     not timed       +3.62
+top setup, shift mode (ps)          not read        +190.4
+mutants caught, slice / top         26 / 29 of 30   26 / 29 of 30
+==================================  ==============  ==============
+
+The slice's mutant survivors are 2, 13, 14 and 24, the top's 21, and
+the top's control survivor 108, as in release 1.1. The own checks pass
+for both revisions: flat setup +16.9 ps and hold +5.7 ps (+16.8 and
++6.0 ps in revision 2), flat insertion 493.2 ps slow and 341.7 ps fast,
+flat skew 60.5 ps and 39.9 ps, and the drop summed per rail 2.00% VDD
+and 2.02% VSS (slice 0.35 and 0.32%, top 1.65 and 1.70%). The top's
+worst setup path is now a port path into a slice (``rec4_data[502]``);
+its cause was not analysed.
 
 5 Open
 ======
 
-The mended design is not signed off until the four whole runs of run
-flush_mends_record and the own checks of both revisions pass. The top
-brings ``scan_en`` to the slices' pins later than the slice's shift
-budget assumes, and the sign-off command does not compare the levels'
-budgets.
+Main is signed off at commit 0e81b0e but not released: its release run
+from a clean checkout with the release bars has not been made. The top
+brings ``scan_en`` to the slices' pins later than the slice's 5.0 ns
+shift budget assumes (about 5.8 ns); both levels and the flat shift
+timing pass with over 2.5 ns to spare, and the sign-off command does
+not compare the levels' budgets. The bench's lags from a ``CTRL`` write
+to the flush (3 cycles) and the disable (2 cycles) are measured by the
+bench and not stated in the specification.

@@ -46,3 +46,7 @@ release_1_1_slice,final,16.4,0.0,10.0,0,0,6658,45948
 release_1_1_top,final,29.6,0.0,6.1,0,0,4562,28331
 release_1_1_eco_slice,final,15.8,0.0,11.1,0,0,6672,46041
 release_1_1_eco_top,final,30.2,0.0,6.1,0,0,4563,28333
+flush_mends_record_slice,final,18.1,0.0,12.9,0,0,,46722
+flush_mends_record_top,final,14.0,0.0,5.4,0,0,,28507
+flush_mends_record_eco_slice,final,17.4,0.0,12.7,0,0,,46809
+flush_mends_record_eco_top,final,13.3,0.0,5.2,0,0,,28507
